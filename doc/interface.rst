@@ -1,0 +1,187 @@
+.. ============================================================================
+.. interface.rst  Seimas-FDC ports, registers and ordering
+.. ============================================================================
+
+====================================
+Seimas-FDC interface specification
+====================================
+
+.. sectnum::
+
+.. contents::
+   :local:
+   :depth: 1
+
+Ports
+=====
+
+Every port is registered inside the slice. The budgets are at SS and count
+from the mean clock arrival at the port registers.
+
+The ports of ``seimas_fdc`` are given below.
+
+================ ===== ====== ======= ========== =============================================
+Port             Dir   Width  Edge    Clock      Function
+================ ===== ====== ======= ========== =============================================
+core_clk         in    1      north   \-         core clock, 941 ps
+core_rst_n       in    1      north   async      core reset, active low
+fab_clk          in    1      north   \-         fabric clock, 2,500 ps
+fab_rst_n        in    1      north   fab_clk    fabric reset, active low, synchronous release
+in_valid         in    1      west    core_clk   input sample valid
+in_data          in    32     west    core_clk   input sample (Q 31:16, I 15:0)
+in_ready         out   1      west    core_clk   input sample accepted
+tap_valid        in    1      west    core_clk   tap beat valid
+tap_last         in    1      west    core_clk   last beat of a tap set
+tap_data         in    64     west    core_clk   taps 2m (31:0) and 2m+1 (63:32)
+tap_ready        out   1      west    core_clk   tap beat accepted
+out_valid        out   1      east    core_clk   output sample valid
+out_data         out   32     east    core_clk   output sample (Q 31:16, I 15:0)
+out_ready        in    1      east    core_clk   output sample taken
+hsel             in    1      north   fab_clk    AHB-Lite slave select
+haddr            in    12     north   fab_clk    AHB-Lite address
+htrans           in    2      north   fab_clk    AHB-Lite transfer type
+hwrite           in    1      north   fab_clk    AHB-Lite write
+hsize            in    3      north   fab_clk    AHB-Lite size
+hwdata           in    32     north   fab_clk    AHB-Lite write data
+hready           in    1      north   fab_clk    AHB-Lite bus ready
+hreadyout        out   1      north   fab_clk    AHB-Lite slave ready
+hrdata           out   32     north   fab_clk    AHB-Lite read data
+hresp            out   1      north   fab_clk    AHB-Lite response (1 = ERROR)
+scan_en          in    1      north   \-         scan shift enable
+scan_mode        in    1      north   \-         scan test mode
+scan_in          in    8      north   both       chain inputs (7 on core_clk, bit 7 on fab_clk)
+scan_out         out   8      north   both       chain outputs
+================ ===== ====== ======= ========== =============================================
+
+The edges carry 101 pins on the west, 34 on the east and 108 on the north.
+
+The port budgets are given below.
+
+=================================== ============ ============ ===========
+Ports                               Clock        Input (ps)   Output (ps)
+=================================== ============ ============ ===========
+in_valid, in_data, in_ready         core_clk     470          470
+tap_valid, tap_last, tap_data,      core_clk     375          375
+tap_ready
+out_ready, out_valid, out_data      core_clk     425          425
+h*, fab_rst_n                       fab_clk      1,250        1,125
+=================================== ============ ============ ===========
+
+In mode ``func`` both ``scan_en`` and ``scan_mode`` are 0. In mode ``shift``
+both are 1 and both clocks run at 100 MHz.
+
+Streams
+=======
+
+The three streams use the valid/ready handshake. A transfer happens at a
+rising edge of ``core_clk`` at which both valid and ready are 1. Valid must
+not depend on ready. The slice holds ``out_valid`` and ``out_data`` until the
+transfer. The slice may lower ``in_ready`` or ``tap_ready`` in any cycle.
+
+``in_ready`` and ``tap_ready`` are 0 while the core is in reset and while the
+core sees ``CTRL.ENABLE`` clear. ``out_valid`` is 0 while the core is in reset.
+While disabled, the slice still completes the block in progress and offers its
+output.
+
+A tap set is one or more beats, the last marked by ``tap_last``. The tap
+source must start a new set after every core reset of the slice, since the
+slice drops a partial set on reset.
+
+AHB-Lite slave
+==============
+
+The slave decodes ``haddr[11:0]`` and takes an address phase when ``hsel``,
+``hready`` and ``htrans[1]`` are 1. Only word accesses (``hsize`` = 2, address
+aligned) are supported. Other sizes, unaligned and unmapped addresses, and the
+cases of section `Twiddle writes`_ get an ERROR response.
+
+Response timing:
+
+* A write has no wait state and takes effect at the edge that ends its data
+  phase, except a write to ``TW_DATA3``, which waits until the entry is
+  written into the twiddle table.
+* A read has one wait state. Its data reflect every earlier transfer,
+  including a write in the data phase just before.
+* An ERROR response takes two cycles: ``hresp`` 1 with ``hreadyout`` 0, then
+  ``hresp`` 1 with ``hreadyout`` 1. The transfer has no effect.
+* During a fabric reset ``hreadyout`` is 1 and ``hresp`` is 0.
+
+HBURST, HPROT and HMASTLOCK are not ports. Bursts are taken as single
+transfers.
+
+Registers
+=========
+
+The register map is given below. Reserved bits read 0 and ignore writes.
+
+======= =========== ====== =========================================================
+Offset  Name        Access Fields
+======= =========== ====== =========================================================
+0x000   CTRL        RW     0: ENABLE
+0x004   STATUS      RO/W1C 0: IDLE (RO), 1: CORE_RESET (RO), 2: TAP_ERROR (W1C)
+0x008   TW_INDEX    RW     7:0: twiddle entry index, incremented after each commit
+0x010   TW_DATA0    RW     entry bits 31:0
+0x014   TW_DATA1    RW     entry bits 63:32
+0x018   TW_DATA2    RW     entry bits 95:64
+0x01C   TW_DATA3    RW     entry bits 127:96, a write commits the entry
+0x020   ROT_STEP    \-     reserved for revision final (ERROR in base)
+0x024   ROT_CTRL    \-     reserved for revision final (ERROR in base)
+======= =========== ====== =========================================================
+
+All other offsets are unmapped. Every register resets to 0 on the fabric reset
+and keeps its value through a core reset.
+
+STATUS.IDLE is 1 when ``CTRL.ENABLE`` is 0, the core is idle and out of reset,
+and at least eight ``fab_clk`` cycles have passed since the last write to
+``CTRL``. STATUS.CORE_RESET is 1 while the fabric side sees the core domain in
+reset. STATUS.TAP_ERROR is set when the tap stage drops a beat (see the
+specification, section Taps) and is cleared by writing 1 to bit 2.
+
+Twiddle writes
+--------------
+
+A write to ``TW_DATA0`` to ``TW_DATA3`` gets an ERROR response and changes
+nothing unless STATUS.IDLE is 1 in its data phase. A write to ``TW_DATA3``
+that is accepted writes the 128-bit entry {TW_DATA3, TW_DATA2, TW_DATA1,
+TW_DATA0} at ``TW_INDEX`` and then increments ``TW_INDEX``. It holds
+``hreadyout`` low until the core domain has written the entry, which takes at
+most 12 ``fab_clk`` cycles. If the fabric side sees the core reset while it
+waits, the write ends with an ERROR response, ``TW_INDEX`` is not incremented,
+and the entry is unknown.
+
+Load procedure:
+
+1. Clear ``CTRL.ENABLE``, then poll STATUS until IDLE is 1.
+2. Write ``TW_INDEX`` = 0.
+3. For each entry *k* = 0 to 255, write ``TW_DATA0`` to ``TW_DATA3``.
+4. Set ``CTRL.ENABLE``.
+
+Ordering
+========
+
+Where two requests meet on one address or resource, the outcome is fixed as
+given below.
+
+=============================================== =============================================================
+Case                                            Outcome
+=============================================== =============================================================
+AHB write to CTRL, which the core reads         The core sees the new ENABLE within 3 core cycles of the write's
+                                                last edge. A block already started completes. Block start,
+                                                ``in_ready`` and ``tap_ready`` follow the core's value.
+Twiddle write against enable                    ERROR unless STATUS.IDLE is 1. The loader owns the twiddle
+                                                memory only while the core is disabled and idle, so no write
+                                                meets an engine read.
+Twiddle write against a core reset              ERROR when the fabric sees the reset, the entry is unknown.
+Tap set against block start                     A block starts only with a set staged before its start cycle.
+                                                A set closing in that cycle waits for the next block.
+Egress against I5 on the output ring            I5 has priority. The egress reads in the cycles I5 leaves free,
+                                                and reads a block only after its I5 has ended.
+Ingress against F1 on the input ring            F1 has priority. The ingress writes in the cycles F1 leaves
+                                                free. No accepted sample is lost; ``in_ready`` may fall.
+Tap writes against T1 on the tap staging        T1 reads in even cycles, the tap stage writes in odd cycles.
+Read after write on AHB                         The read returns the written value.
+STATUS.TAP_ERROR set and cleared together       The set wins.
+Core reset in the middle of a stream transfer   Transfers at the first two edges after ``core_rst_n`` falls may
+                                                complete and are discarded. None completes after that until
+                                                the reset is released.
+=============================================== =============================================================

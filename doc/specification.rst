@@ -1,0 +1,594 @@
+.. ============================================================================
+.. specification.rst  Seimas-FDC slice specification
+.. ============================================================================
+
+=========================
+Seimas-FDC specification
+=========================
+
+.. sectnum::
+
+.. contents::
+   :local:
+   :depth: 1
+
+Design
+======
+
+Seimas-FDC is one slice of the channel-emulator chip. It applies a time-varying
+channel of up to 192 complex taps to one complex sample stream of 122.88 MS/s by
+overlap-save, with a block of 1,024 samples and a hop of 768. One radix-4 engine
+runs every transform of a block: the DFT of the block's taps into a transfer
+function, the forward FFT of the input window, the product of the two, and the
+inverse FFT. An output stage cross-fades the first 64 samples of each block
+against the tail of the previous block with a linear ramp, so that a change of
+taps between blocks never steps the output.
+
+The slice is implemented flat as one level named ``seimas_fdc`` in ASAP7 with a
+core clock of 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C. It is delivered in two
+revisions in one outline. Revision ``base`` is described here. Revision
+``final`` adds a carrier-offset rotator after the cross-fade, keeps every pin and
+the outline, and is specified in section `Revision final`_.
+
+The ports, registers and the order of events at them are given in the
+Seimas-FDC interface specification. This document gives the function, the
+numerics exactly enough for a bit-exact model, the schedule, the resets, the
+memories and the physical plan.
+
+Block processing
+================
+
+Windows and outputs
+-------------------
+
+Input samples are numbered from 0, the first sample accepted after a core
+reset. Block *k* (from 0) processes the window of 1,024 samples *n* = 768 *k* -
+256 + *w*, *w* = 0 to 1,023, where samples with *n* < 0 are zero. The window
+index *w* is also the index of the block's time-domain result *y*\ :sub:`k`\
+[*w*].
+
+Block *k* emits 768 output samples, for *w* = 192 to 959. The first 64 of them
+(*w* = 192 to 255) are the cross-fade of *y*\ :sub:`k` with the previous
+block's *y*\ :sub:`k-1`\ [*w* + 768], which belong to the same input instants.
+The results *w* = 960 to 1,023 are kept as the tail for the next block. The
+tail before block 0 is zero. Output sample *m* (from 0, counted from the same
+core reset) therefore corresponds to input instant *m* - 64.
+
+Because *w* = 192 is the first index kept, the linear convolution is exact for
+up to 193 taps. A tap set holds at most 192 taps (96 beats of two).
+
+Block start
+-----------
+
+A block starts when all of the following hold in the same cycle:
+
+* the slice is enabled (``CTRL.ENABLE`` as seen in the core domain),
+* the engine is idle,
+* the input ring holds the block's whole window (its 768 new samples are in),
+* a tap set is staged.
+
+The block takes the oldest staged tap set. A set that closes in the same cycle
+as a block start is not seen by that start. Every block needs its own tap set.
+
+Transforms
+----------
+
+All transforms have 1,024 points and five radix-4 passes. Positions in a
+working set are numbered *p* = 0 to 1,023 with the base-4 digits *p* = *d*\
+:sub:`4` *d*\ :sub:`3` *d*\ :sub:`2` *d*\ :sub:`1` *d*\ :sub:`0`. rev(*p*)
+reverses the five digits.
+
+* Tap DFT (passes T1 to T5). Tap *n* is at position *n*. Decimation in
+  frequency, strides 256, 64, 16, 4, 1. The transfer function *H*\ [*f*] ends at
+  position rev(*f*).
+* Forward FFT (passes F1 to F5). Window sample *w* is at position *w*. The same
+  decimation in frequency. *X*\ [*f*] ends at position rev(*f*).
+* Product (pass P). *Y* = *X* · *H* position by position, so *Y*\ [*f*] is at
+  rev(*f*).
+* Inverse FFT (passes I1 to I5). Decimation in frequency on the digit-reversed
+  order, which is physical strides 1, 4, 16, 64, 256, with conjugate twiddles.
+  The result *y*\ [*w*] ends at position *w*, in natural order.
+
+No pass reorders data. Every butterfly pass reads 256 butterflies of four legs
+and writes four results to the same four positions in the other working set.
+
+Butterfly pass
+--------------
+
+A pass has the stride *S* = 4\ :sup:`s`. Butterfly number *β* = 0 to 255 has
+the base position *b* formed by inserting a zero digit at digit *s* of *β*:
+*b* = (*β* div *S*) · 4\ *S* + (*β* mod *S*). Its legs are *v*\ :sub:`q` at
+positions *b* + *q* *S*, *q* = 0 to 3, and its result *r* goes to position *b*
++ *r* *S*.
+
+The butterfly forms, for a forward pass,
+
+::
+
+   z0 = v0 +   v1 + v2 +   v3
+   z1 = v0 - j*v1 - v2 + j*v3
+   z2 = v0 -   v1 + v2 -   v3
+   z3 = v0 + j*v1 - v2 - j*v3
+
+and, for an inverse pass, the same with the signs of *j* exchanged (z1 and z3
+swap formulas). Result *r* is then multiplied by the twiddle *T*\ :sub:`r` =
+*W*\ :sup:`r k` for a forward pass and by its conjugate for an inverse pass,
+where *W* = exp(-j 2π / 1,024) and
+
+* forward pass with stride *S*: *k* = (*β* mod *S*) · 256 / *S*,
+* inverse pass with stride *S* = 4\ :sup:`i`: *k* = (rev(*b*) mod 4\ :sup:`4-i`) · 4\ :sup:`i`.
+
+*k* is always below 256. Result 0 is not multiplied. The twiddle table gives
+*W*\ :sup:`k`, *W*\ :sup:`2k` and *W*\ :sup:`3k` for every *k*. The last
+inverse pass (stride 256) has *k* = 0, so its twiddles are one and it uses no
+multiplier.
+
+Memory banks
+------------
+
+A working set holds 1,024 elements in four banks of 256 words. Position *p* is
+in bank (sum of the digits of *p*) mod 4 at address *p* div 4. The four legs
+of a butterfly differ in one digit, so they are always in four different banks.
+The transfer function memory (TF) holds positions 4\ *a* to 4\ *a* + 3 in word
+*a*, lane *i* = position 4\ *a* + *i*. Working-set position 4\ *a* + *i* is in
+bank (ds(*a*) + *i*) mod 4, where ds is the digit sum.
+
+Numerics
+========
+
+Formats
+-------
+
+A sample is a 32-bit word with I in bits 15:0 and Q in bits 31:16, each two's
+complement. Taps have the same format and are read as Q1.15 (tap value /
+32,768). Every memory stores 16-bit I and Q. The engine computes in
+``ENGINE_WIDTH`` = *E* bits (16 to 20, 18 by default). Twiddles are 20-bit two's
+complement components with 1.0 = 2\ :sup:`18`, rounded to the nearest integer
+with halves away from zero: Re *W*\ :sup:`m` = round(2\ :sup:`18` cos(2π *m* /
+1,024)), Im *W*\ :sup:`m` = round(-2\ :sup:`18` sin(2π *m* / 1,024)).
+
+In the formulas below, >> is an arithmetic right shift (floor) and every sum is
+exact.
+
+Block floating point
+--------------------
+
+Each stored block has an exponent *e*: its true value is the stored value times
+2\ :sup:`e`. Each pass detects the headroom *h* of what it writes: for every
+written component *o*, *m* = *o* XOR (the sign of *o* copied into 15 bits);
+*M* is the OR of all *m* of the pass; *h* = 15 - bitlength(*M*), from 0 to 15.
+Every written component then lies in [-2\ :sup:`15-h`, 2\ :sup:`15-h` - 1].
+
+Butterfly pass arithmetic
+-------------------------
+
+A butterfly pass applies an input shift *a* to every stored component *v* it
+reads:
+
+::
+
+   u = v << (E - 16 + a)        if E - 16 + a >= 0
+   u = v >> -(E - 16 + a)       otherwise
+
+with *a* = *h*\ :sub:`prev` - 3, where *h*\ :sub:`prev` is the headroom detected
+in the previous pass of the same transform. The first pass of a transform (T1
+and F1) reads taps or samples with no detected headroom and uses *a* = -3 with
+*e* = 0. The butterfly gives *z*\ :sub:`r` from the *u* (exact, *E* + 2 bits).
+Results 1 to 3 are multiplied and rounded to the twiddle scale:
+
+::
+
+   p_re = (z_re * T_re - z_im * T_im + 2^17) >> 18
+   p_im = (z_re * T_im + z_im * T_re + 2^17) >> 18
+
+Result 0, and every result of the last inverse pass, is taken as *p* = *z*.
+The stored result is
+
+::
+
+   o = (p + 2^(E - 17)) >> (E - 16)     for E > 16
+   o = p                                for E = 16
+
+and the exponent of the pass's output is *e*\ :sub:`out` = *e*\ :sub:`in` - *a*.
+Because every input component is at most 2\ :sup:`E-4` in magnitude after the
+shift, the butterfly grows it at most four times and the twiddle at most √2
+times, so every *o* lies within ±23,171 and no pass can overflow or saturate.
+
+Product pass arithmetic
+-----------------------
+
+The product pass reads *X* (exponent *e*\ :sub:`X`, headroom *h*\ :sub:`X` from
+F5) and *H* (exponent *e*\ :sub:`H`, headroom *h*\ :sub:`H` from T5). *X* takes
+the input shift above with *a* = *h*\ :sub:`X` - 2. *H* is normalized into the
+twiddle input as *t* = *v*\ :sub:`H` << (*h*\ :sub:`H` + 3), which is never
+more than 2\ :sup:`18` in magnitude. The product *p* = (*u* · *t* + 2\
+:sup:`17`) >> 18 is formed as a complex multiplication exactly as above, and
+*o* is rounded from *p* as above. The output exponent is
+
+::
+
+   e_Y = e_X + e_H + 15 - a - h_H
+
+Output conversion
+-----------------
+
+The inverse FFT computes the unnormalized sum, so the block's time-domain
+result in output units (Q1.15 taps) is *y* = *o* · 2\ :sup:`D`, with *D* =
+*e*\ :sub:`I5` - 25. *D* is clamped to [-17, 16] and each component is
+converted as
+
+::
+
+   s = saturate16(o << D)                          for D >= 0
+   s = (o + 2^(-D - 1)) >> -D                      for D < 0
+
+where saturate16 limits to [-32,768, 32,767].
+
+Cross-fade
+----------
+
+For output *j* = 0 to 63 of a block (*w* = 192 + *j*), with *s*\ :sub:`new`
+from the block and *s*\ :sub:`old` from the previous block's tail (zero before
+block 0), each component is
+
+::
+
+   out = (s_old * (64 - j) + s_new * j + 32) >> 6
+
+The other 704 outputs of the block are *s*\ :sub:`new` unchanged.
+
+Schedule and pipeline
+=====================
+
+Pass order
+----------
+
+A block runs sixteen passes in this order. Working sets A and B alternate.
+
+The table gives each pass, its source and its destination.
+
+===== ============ ================ ======================
+Pass  Stride       Source           Destination
+===== ============ ================ ======================
+T1    256          tap staging      set A
+T2    64           set A            set B
+T3    16           set B            set A
+T4    4            set A            set B
+T5    1            set B            TF
+F1    256          input ring       set A
+F2    64           set A            set B
+F3    16           set B            set A
+F4    4            set A            set B
+F5    1            set B            set A
+P     (product)    set A and TF     set B
+I1    1            set B            set A
+I2    4            set A            set B
+I3    16           set B            set A
+I4    64           set A            set B
+I5    256          set B            output ring
+===== ============ ================ ======================
+
+T1 reads tap *n* from beat *n* div 2 of the staged set, lane *n* mod 2, and
+takes zero for beats at or beyond the set's beat count and for *n* of 192 and
+above. Legs 1 to 3 of T1 are zero. F1 reads the window through the input
+transpose buffer. In the first block after a core reset, the window's first
+256 samples are zero and F1 takes leg 0 as zero. T5 writes butterfly *β* to TF
+word *β*. I5 writes the output ring through the output transpose buffer.
+
+Butterflies issue one per cycle in the order *β* = 0 to 255. A pass issues its
+first read three cycles after the last write of the previous pass: one cycle
+for the write to complete and two of turnaround, in which the next input shift
+is decided.
+
+Product schedule
+----------------
+
+The product pass reads three bins per cycle without a bank conflict. Addresses
+3\ *g*, 3\ *g* + 1 and 3\ *g* + 2 form group *g* (12 positions, three in each
+bank), taken in four cycles *t* = 0 to 3. In cycle *t* every bank *b* ≠ *t*
+reads address 3\ *g* + (*t* if *t* < *b*, else *t* - 1). Group 85 holds only
+address 255 and takes two cycles (banks 1 to 3, then bank 0). The pass takes
+85 · 4 + 2 = 342 cycles. TF is read at address 3\ *g* + *t* in cycles 0 to 2
+and the previous TF word is kept, which covers every bin of cycle *t*. The
+products are written to the same bank and address in set B.
+
+Pipeline depth
+--------------
+
+The depth of a butterfly is counted in core cycles, both ends included, from
+the cycle in which its first read address is at the memory pins to the cycle
+in which its last write is at the memory pins. The bound is 14 in every pass,
+because the sixteen drains share the block's cycle budget.
+
+The stages of an ordinary pass are given below, as the cycle in which each
+acts, relative to the read address cycle *c*.
+
+===== ====================================================
+Cycle Stage
+===== ====================================================
+c     read address at the memory pins
+c+1   memory read
+c+2   bank-to-lane crossbar
+c+3   input shift
+c+4   butterfly, first half
+c+5   butterfly, second half
+c+6   complex multiply, stage 1
+c+7   complex multiply, stage 2
+c+8   complex multiply, stage 3
+c+9   complex multiply, stage 4
+c+10  rounding and magnitude detect
+c+11  lane-to-bank crossbar
+c+12  write address and data at the memory pins
+===== ====================================================
+
+The twiddle memory is read at *c* + 4 so that its word reaches the multiplier
+at *c* + 6. F1 reads the ring words of group *m* (window words *m*, *m* + 64,
+*m* + 128, *m* + 192) in cycles 4\ *m* to 4\ *m* + 3 and issues butterflies 4\
+*m* to 4\ *m* + 3 from the transpose buffer. Its constant input shift is
+wiring, and the buffer's lane select feeds the butterfly's first half. I5
+collects four butterflies in the output transpose buffer and writes the ring
+words *r* = 0 to 3 of the group in four consecutive cycles, bypassing the
+multiplier and the lane-to-bank crossbar.
+
+The depth of every pass is given below. F1 is counted from the read of the
+last word of the butterfly's group, and I5 to the write of the last word of
+its group.
+
+======= =================== ================================================
+Pass    Depth (cycles)      Reason
+======= =================== ================================================
+T1-T5   13                  ordinary
+F1      11 + *i* (≤ 14)     butterfly *i* of its group waits *i* cycles
+F2-F5   13                  ordinary
+P       13                  butterfly stages pass the data through
+I1-I4   13                  ordinary
+I5      14 - *i* (≤ 14)     butterfly *i* of its group waits 6 - *i* cycles
+======= =================== ================================================
+
+Cycle budget
+------------
+
+The block period follows from the issue rate and the drains.
+
+The budget, with every pass at the bound of 14, is given below.
+
+=================================================== ========
+Item                                                Cycles
+=================================================== ========
+15 radix-4 passes of 256 butterflies                3,840
+Product pass, 1,024 bins at three per cycle         342
+Pipeline drain, 16 passes at 14 cycles              224
+Pass turnaround, 16 at 2                            32
+Total                                               4,438
+Limit (122.88 MS/s with room for stalls)            4,608
+=================================================== ========
+
+The testbench measures the longest interval between block starts in its
+workload run.
+
+Rings and buffers
+=================
+
+Input ring
+----------
+
+The input ring holds 2,048 samples in 512 words of four samples (sample 4\ *x*
++ *i* in bits 32\ *i* + 31 to 32\ *i* of word *x*). Word *x* is in ``u_ir0``
+when *x* is even and in ``u_ir1`` when odd, at address *x* div 2. The ingress
+writes words in order from word 64 after a core reset, and the window of block
+*k* starts at word 192 *k* mod 512. The ingress may write a word while fewer
+than 512 words lie between the window start of the oldest block not yet read
+by F1 and the write pointer. A block's window is released when its F1 ends.
+The ring is single-port: F1 has priority and the ingress writes in the cycles
+that F1 leaves free, which are at least four in every eight.
+
+Output ring
+-----------
+
+The output ring is a circular store of 256 words of four results. Block *k*
+owns the 208 words from 208 *k* mod 256, with word *j* holding *w* = 192 + 4\
+*j* to 195 + 4\ *j* in lanes 0 to 3. I5 writes only these words (its results
+for *w* < 192 are discarded). I5 starts only when at most 48 words are still
+held, which is the case once the egress has read the previous block up to its
+word 160. The egress reads a block only after its I5 has ended, and frees
+each word as it reads it for the last time. The previous block's tail (words
+192 to 207) is freed as it is cross-faded. I5 has priority on the port, and
+the egress reads in the cycles it leaves free.
+
+Tap staging
+-----------
+
+``u_ts`` holds two sets of 128 beats (set *s* at addresses 128 *s* to 128 *s*
++ 127, only 96 used). The tap stage fills one set while the other waits or is
+read. A set is staged when it closes, with its beat count (1 to 96), and is
+free again when T1 of the block that used it ends. T1 reads the memory in even
+cycles only, so the tap stage writes in odd cycles.
+
+Memories
+========
+
+All memories are single-port kit macros behind wrappers. The wrappers register
+address, write enable and write data, so an access is at the macro pins in the
+cycle after it is requested and its read data is valid in the cycle after that.
+
+The instances are given below.
+
+===================== ================= ================ =============================
+Instance              Macro             Size (um)        Contents
+===================== ================= ================ =============================
+u_ws_a_bank0 to 3     fakeram7_256x32   8.36 x 42.0      working set A
+u_ws_b_bank0 to 3     fakeram7_256x32   8.36 x 42.0      working set B
+u_tf                  fakeram_256x128   16.72 x 84.0     transfer function
+u_ir0, u_ir1          fakeram_256x128   16.72 x 84.0     input ring
+u_or                  fakeram_256x128   16.72 x 84.0     output ring
+u_ts                  fakeram_256x64    16.72 x 42.0     tap staging
+u_tw                  fakeram_256x128   16.72 x 84.0     twiddle table
+===================== ================= ================ =============================
+
+The macro area is 10,534 um2. The macros' Liberty is typical only (218 ps
+clock-to-output, 50 ps setup and hold), so timing applies a 10% derate to them
+and every figure that rests on it is an estimate. All macro pins are on the
+west edge on M4.
+
+Twiddle table
+-------------
+
+Entry *k* (0 to 255) holds *W*\ :sup:`k`, *W*\ :sup:`2k` and *W*\ :sup:`3k`.
+
+The bit fields of an entry are given below.
+
+=========== ====================
+Bits        Field
+=========== ====================
+19:0        Re W^k
+39:20       Im W^k
+59:40       Re W^2k
+79:60       Im W^2k
+99:80       Re W^3k
+119:100     Im W^3k
+127:120     zero
+=========== ====================
+
+Software loads the table while the slice is disabled and idle, through the
+registers of the interface specification, then sets ``CTRL.ENABLE``. The table
+is kept through both resets.
+
+Taps
+----
+
+A tap beat carries tap 2\ *m* in bits 31:0 and tap 2\ *m* + 1 in bits 63:32. A
+set closes at the beat with ``tap_last`` or at its 96th beat, whichever comes
+first. After a set closed at its 96th beat without ``tap_last``, beats are
+accepted and dropped up to and including the next beat with ``tap_last``, and
+the first dropped beat sets ``STATUS.TAP_ERROR``. Taps after ``tap_last`` are
+zero. After a core reset the first beat accepted starts a set.
+
+Resets and enable
+=================
+
+Core reset
+----------
+
+``core_rst_n`` is synchronized to ``core_clk`` by two flip-flops, for assertion
+and release alike. The synchronizer's output is the core domain's reset. It
+resets every core flip-flop synchronously and forces ``in_ready``,
+``tap_ready`` and ``out_valid`` low in the same cycle, so no stream transfer
+completes while the logic behind it is in reset. In ``scan_mode`` the reset is
+taken from ``core_rst_n`` directly.
+
+The timing of the core reset is given below.
+
+=============================================== ===============================
+Event                                           Core cycles
+=============================================== ===============================
+``core_rst_n`` falls to reset in effect          2 or 3 rising edges
+Minimum low time                                32 ``core_clk`` and 8 ``fab_clk``
+``core_rst_n`` rises to reset released           2 or 3 rising edges
+Release to ``in_ready`` and ``tap_ready`` high   at most 8 rising edges (enabled)
+=============================================== ===============================
+
+Transfers at the first two edges after ``core_rst_n`` falls may complete and
+are then discarded with the rest of the core state. A core reset alone clears
+the rings, the tap stage, the engine and the egress. The next samples start a
+new stream with zero history and zero previous tail, exactly as after power-up.
+The fabric registers keep their values, so the slice resumes when the reset
+ends if ``CTRL.ENABLE`` is set. A twiddle write that is waiting for the core
+ends with an ERROR response when the fabric side sees the core reset, and that
+entry must then be written again.
+
+Fabric reset
+------------
+
+``fab_rst_n`` is asserted asynchronously and released synchronously to
+``fab_clk`` by the fabric, and is used directly as the synchronous reset of the
+fabric domain. It is timed like the AHB inputs. The slave takes an address
+phase in the first cycle after release. A fabric reset alone clears the
+registers, so ``CTRL.ENABLE`` falls. The core sees the disable through its
+synchronizer, finishes the block in progress, drains its output and stops
+accepting samples and taps, with its rings kept. Setting ``CTRL.ENABLE`` again
+resumes the stream where it stopped. The minimum low time is 2 ``fab_clk``
+cycles.
+
+Enable and idle
+---------------
+
+``CTRL.ENABLE`` reaches the core through a two-flip-flop synchronizer. Block
+start, ``in_ready`` and ``tap_ready`` follow the synchronized value. A block
+that has started always completes. The core is idle when it sees the disable
+and no block is in progress. ``STATUS.IDLE`` is the core's idle state seen
+through a synchronizer, qualified in the fabric domain by ``CTRL.ENABLE`` clear,
+no core reset, and eight ``fab_clk`` cycles since the last write to ``CTRL``,
+which covers the round trip of both synchronizers. Twiddle writes are accepted
+only while ``STATUS.IDLE`` is set.
+
+Physical plan
+=============
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east. Every macro column is
+168 um tall, and every pin edge faces a strip of logic.
+
+The columns and strips are given below from west to east.
+
+=================== ================================================ ============
+Column or strip     Contents                                          Width (um)
+=================== ================================================ ============
+Input column        u_ir0, u_ir1, pins east, on the west core edge    16.72
+West strip          port registers, ingress, tap writer, port muxes  14.00
+Twiddle column      u_tw, u_tf, pins west, back to back with set A    16.72
+Set A               u_ws_a_bank0 to 3, pins east                       8.36
+Engine strip        engine datapath and sequencer                    40.00
+Set B               u_ws_b_bank0 to 3, pins west                       8.36
+Output column       u_or, u_ts, pins east, back to back with set B    16.72
+East strip          egress, output registers, room for the rotator   14.00
+Total                                                                134.88
+=================== ================================================ ============
+
+The west pins are placed on M6 over the input column and land in the west
+strip. The AHB slave and the synchronizers sit in the band above the columns,
+under their pins on the north edge. The first cut is a core of about 135 um by
+175 um. The outline is fixed at RTL freeze at 52% utilization, defined as the
+synthesized netlist's standard-cell area over the core area outside the macro
+footprints.
+
+Power grid
+----------
+
+Signals use M1 to M7, and M8 and M9 carry power only. The grid has M1 and M2
+rails, M5 straps that also reach the macros' M4 supply pins, and an M8 and M9
+mesh. The slice is fed from the chip's flip-chip bumps, with VDD and VSS bumps
+every 50 um for each rail, staggered. Each bump is modelled as a 16 um pad with
+source points along the M9 straps under it, and at least two straps of each
+rail lie under every pad. The static IR drop is at most 3% on each rail with
+the macros at 4 mW for each 256x128, 3 mW for the 256x64 and 2 mW for each
+256x32.
+
+Clocks
+------
+
+``core_clk`` enters at the centre of the north edge and drives one balanced
+tree over the flip-flops, the clock gates and the 14 SRAM clock pins.
+``fab_clk`` has a small tree of its own under the AHB pins. Clock wires run on
+M5 and above. Every register bank with an enable sits behind a clock gate
+around the kit's ICG cell, whose test enable is ``scan_en``.
+
+Scan
+----
+
+Flip-flops are replaced by scan flip-flops after the floorplan and stitched by
+placement into eight chains, seven on ``core_clk`` (``scan_in[6:0]`` to
+``scan_out[6:0]``) and one on ``fab_clk`` (``scan_in[7]`` to ``scan_out[7]``).
+No chain crosses a clock and no chain ends on a synchronizer's first stage.
+The kit's scan flip-flop has only an inverted output, so each stage inverts.
+
+Revision final
+==============
+
+Revision ``final`` adds a carrier-offset rotator after the cross-fade: a 32-bit
+phase accumulator stepped once per output sample by a programmed increment, a
+quarter-wave sine table in logic, a complex multiplier and two registers
+(``ROT_STEP`` and ``ROT_CTRL``, whose addresses are reserved in revision
+``base``). It is placed in the east strip. Its numerics are specified with the
+revision.

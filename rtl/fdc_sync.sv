@@ -1,0 +1,22 @@
+// ============================================================================
+// fdc_sync.sv  Two-flip-flop level synchronizer
+// ============================================================================
+
+// No reset: the two stages flush within two cycles of the clock running.
+module fdc_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    stage2 <= stage1;
+  end
+
+  assign q = stage2;
+
+endmodule
