@@ -171,9 +171,10 @@ reads:
    u = v >> -(E - 16 + a)       otherwise
 
 with *a* = *h*\ :sub:`prev` - 3, where *h*\ :sub:`prev` is the headroom detected
-in the previous pass of the same transform. The first pass of a transform (T1
-and F1) reads taps or samples with no detected headroom and uses *a* = -3 with
-*e* = 0. The butterfly gives *z*\ :sub:`r` from the *u* (exact, *E* + 2 bits).
+in the pass before (for I1, the product pass). The first pass of a transform
+reads taps or samples with no detected headroom and starts from *e* = 0. F1
+uses *a* = -3. T1 uses *a* = -1, because only its leg 0 is live and its
+butterfly cannot grow the data. The butterfly gives *z*\ :sub:`r` from the *u* (exact, *E* + 2 bits).
 Results 1 to 3 are multiplied and rounded to the twiddle scale:
 
 ::
@@ -209,6 +210,12 @@ more than 2\ :sup:`18` in magnitude. The product *p* = (*u* · *t* + 2\
 
    e_Y = e_X + e_H + 15 - a - h_H
 
+Exponents
+---------
+
+Exponents are kept as 10-bit two's complement integers. From the rules above
+they stay within -163 (all-zero taps and window) and +62.
+
 Output conversion
 -----------------
 
@@ -236,6 +243,16 @@ block 0), each component is
    out = (s_old * (64 - j) + s_new * j + 32) >> 6
 
 The other 704 outputs of the block are *s*\ :sub:`new` unchanged.
+
+Accuracy
+--------
+
+Against the exact linear convolution with Q1.15 taps, the model's output at
+``ENGINE_WIDTH`` = 18 has an SNR of about 59 dB for noise 12 dB below full
+scale with random 192-tap sets (``model/fdc_model.py check``, case
+``workload``: 59.2 dB). The fixed scaling of F1 sets the floor for small
+inputs, since a window of a few LSB is mostly rounded away in the first pass
+(case ``small_signal``: 7 dB).
 
 Schedule and pipeline
 =====================
@@ -289,7 +306,9 @@ bank), taken in four cycles *t* = 0 to 3. In cycle *t* every bank *b* ≠ *t*
 reads address 3\ *g* + (*t* if *t* < *b*, else *t* - 1). Group 85 holds only
 address 255 and takes two cycles (banks 1 to 3, then bank 0). The pass takes
 85 · 4 + 2 = 342 cycles. TF is read at address 3\ *g* + *t* in cycles 0 to 2
-and the previous TF word is kept, which covers every bin of cycle *t*. The
+(not in cycle 3, nor in cycle 1 of group 85), and the word read in the cycle
+before is kept. In cycle *t* the bins of banks *b* > *t* take their *H* from
+word 3\ *g* + *t* and those of banks *b* < *t* from word 3\ *g* + *t* - 1. The
 products are written to the same bank and address in set B.
 
 Pipeline depth
