@@ -15,7 +15,7 @@ import numpy as np
 # Constants
 # ----------------------------------------------------------------------------
 
-ENGINE_WIDTH     = 18
+ENGINE_WIDTH     = 20
 WIDTH_RANGE      = range(16, 21)
 
 POINTS           = 1024
@@ -919,7 +919,7 @@ PASS or CHECK FAIL (exit 1):
   (3)  every case in --cases against numpy's convolution with Q1.15 taps,
        cross-faded and saturated like the slice, for E = 16 to 20. The SNR
        must reach 40 dB wherever the reference RMS is 100 LSB or more, and
-       at E = 18 it must reach --min-snr where the RMS is 1,000 LSB. Cases where
+       at the default width it must reach --min-snr where the RMS is 1,000 LSB. Cases where
        more than 1% of the reference outputs saturate are skipped.
   (4)  the product schedule reads three banks per cycle, every position once,
        and only the current or the previous TF word
@@ -944,7 +944,7 @@ def main(argv=None):
     check.add_argument("--cases", default=CASES_FOLDER, type=Path,
                        help="case folder for item (3) (default tests/cases)")
     check.add_argument("--min-snr", default=55.0, type=float,
-                       help="SNR required in item (3) at E = 18, dB (default 55)")
+                       help="SNR required in item (3) at the default width, dB (default 55)")
     check.set_defaults(handler=command_check)
 
     dump = commands.add_parser("dump", help="write one block's passes for debugging",

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module fdc_engine #(
-  parameter int ENGINE_WIDTH = 18
+  parameter int ENGINE_WIDTH = 20
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -494,8 +494,18 @@ module fdc_engine #(
   // ==========================================================================
   // Assertions
   // ==========================================================================
+
+  // The checks start with the first reset, because the state before it is
+  // arbitrary. The flag is read by the assertions alone.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed) begin
       assert ((bank_read[0] & bank_write[0]) == 4'd0)
         else $error("fdc_engine: set A bank read and written in one cycle (%b, %b)",
                     bank_read[0], bank_write[0]);

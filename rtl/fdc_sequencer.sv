@@ -692,8 +692,17 @@ module fdc_sequencer (
         product_seen_next[bank][product_offset(2'(bank), slot)] = 1'b1;
   end
 
+  // The checks start with the first reset, because the state before it is
+  // arbitrary. The flag is read by the assertions alone.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed) begin
       // write depth from the tabulated rule, never above 14
       if (tag_valid[11] & ~output_pass) begin
         int issue_cycle;

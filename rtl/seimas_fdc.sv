@@ -3,7 +3,7 @@
 // ============================================================================
 
 module seimas_fdc #(
-  parameter int ENGINE_WIDTH = 18
+  parameter int ENGINE_WIDTH = 20
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

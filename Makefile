@@ -1,0 +1,78 @@
+# ============================================================================
+# Makefile  Build, test and sign-off targets of Seimas-FDC
+# ============================================================================
+
+PYTHON     ?= python3
+NUM_CORES  ?= 4
+BUILD      := build
+SIGNOFF    := signoff/seimas_fdc.toml
+
+RTL        := $(sort $(wildcard rtl/*.sv))
+MODELS     := $(sort $(wildcard tb/models/*.sv))
+BENCH      := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))" 2>/dev/null)
+BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('design.json'))['bench']['plusargs']))" 2>/dev/null)
+
+.PHONY: help test ci cases cases-check model-check bench lint design-check early signoff-function clean-bench
+
+help:
+	@echo "make test         what CI runs: lock, design, bench, cases, flow to placement, early sign-off, floorplan check"
+	@echo "make bench        build the testbench with Verilator and run every run"
+	@echo "make cases        regenerate tests/cases from the reference model"
+	@echo "make synth | floorplan | place    flow stages (build/flow)"
+	@echo "make signoff      full rebuild and sign-off (hours)"
+
+# ============================================================================
+# Model and cases
+# ============================================================================
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+cases-check:
+	$(PYTHON) model/gen_cases.py --check
+
+model-check:
+	$(PYTHON) model/fdc_model.py check
+
+# ============================================================================
+# Testbench
+# ============================================================================
+
+$(BUILD)/bench/obj/bench: $(RTL) $(MODELS) $(BENCH) design.json
+	@mkdir -p $(BUILD)/bench
+	verilator --binary --timing --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module seimas_fdc_tb --Mdir $(BUILD)/bench/obj -o bench -j $(NUM_CORES) \
+	    $(MODELS) $(RTL) $(BENCH) > $(BUILD)/bench/build.log 2>&1 || { tail -20 $(BUILD)/bench/build.log; exit 1; }
+
+bench: $(BUILD)/bench/obj/bench
+	@status=0; for run in $(BENCH_RUNS); do \
+	    args=$$(echo $$run | tr ',' ' '); \
+	    log=$(BUILD)/bench/$$(echo $$run | tr -c 'A-Za-z0-9=_\n' '_').log; \
+	    $(BUILD)/bench/obj/bench $$args +period_ns=0.941 > $$log 2>&1; \
+	    last=$$(grep -v '^- ' $$log | tail -1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" $$log; then echo "pass  $$args"; \
+	    else echo "FAIL  $$args  ($$log)"; status=1; fi; \
+	done; exit $$status
+
+clean-bench:
+	rm -rf $(BUILD)/bench
+
+# ============================================================================
+# Flow stages
+# ============================================================================
+
+include flow/flow.mk
+
+early: place
+	signoff run $(SIGNOFF) --early $(RESULTS)/3_place.odb
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+signoff-function:
+	signoff run $(SIGNOFF) --only lock,design,bench
+
+test: cases-check signoff-function ci-place early
+
+ci: test
