@@ -1,0 +1,79 @@
+# ============================================================================
+# config.mk  ORFS design settings of seimas_fdc
+# ============================================================================
+
+export DESIGN_NAME     = seimas_fdc
+export DESIGN_NICKNAME = seimas_fdc
+export PLATFORM        = asap7
+
+CONFIG_DIR  := $(dir $(lastword $(MAKEFILE_LIST)))
+PROJECT_DIR ?= $(abspath $(CONFIG_DIR)..)
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+MACRO_NAMES  = fakeram7_256x32 fakeram_256x128 fakeram_256x64
+
+# ============================================================================
+# Libraries and corners
+# ============================================================================
+
+# LVT comes first, so it gives the flops and clock buffers. Synthesis and
+# repair take SLVT where timing needs it, up to the 32% of cells allowed.
+export ASAP7_USE_VT    = LVT SLVT
+
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics.tcl
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export VERILOG_FILES          ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE                = $(PROJECT_DIR)/constraints/seimas_fdc.sdc
+export FLOW_SDC_MODE           = flow
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 0
+
+# The stock adder map and the inner ABC pass gave slow multipliers at this size
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export ABC_CLOCK_PERIOD_IN_PS  = 941
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Standard-cell area of the synthesized netlist over the core outside the macros
+export FLOORPLAN_UTILIZATION   ?= 52
+export FLOORPLAN_ASPECT_MAX     = 1.30
+export PRE_FLOORPLAN_TCL        = $(FLOW_SCRIPTS)/floorplan.tcl
+export FOOTPRINT_TCL            = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL       = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL      = $(FLOW_SCRIPTS)/macro_place.tcl
+export POST_MACRO_PLACE_TCL     = $(FLOW_SCRIPTS)/blockages.tcl
+export MACRO_PLACE_HALO         = 1 1
+export MACRO_ROWS_HALO_X        = 1
+export MACRO_ROWS_HALO_Y        = 1
+export TAPCELL_TCL              = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL                  = $(FLOW_SCRIPTS)/pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY            = 0.62
+export POST_GLOBAL_PLACE_TCL    = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL    = $(FLOW_SCRIPTS)/supplies.tcl
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+
+export MIN_ROUTING_LAYER        = M2
+export MAX_ROUTING_LAYER        = M7
+export MIN_CLK_ROUTING_LAYER    = M5
