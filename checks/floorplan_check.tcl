@@ -4,17 +4,44 @@
 
 # Run by 'make -f flow/flow.mk floorplan-check' in the flow's environment.
 # FLOORPLAN_CHECK_ODB names another database to judge.
+# A failed item whose key (floorplan.NAME) stands in signoff/pending is open,
+# not failed, as sign-off treats its own pending rows. A listed key whose item
+# passes fails, because the row must then be removed.
 set failures 0
+set pending {}
+set project [file dirname [file dirname [file normalize [info script]]]]
+if {[info exists ::env(PROJECT_DIR)]} {
+    set project $::env(PROJECT_DIR)
+}
+if {[file readable $project/signoff/pending]} {
+    set file [open $project/signoff/pending]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^floorplan\.(\S+)} $line -> key]} {
+            lappend pending $key
+        }
+    }
+    close $file
+}
 proc item {name passed detail} {
-    global failures
-    puts [format "%-4s %-22s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
-    if {!$passed} {
+    global failures pending
+    set listed [expr {$name in $pending}]
+    if {$passed && $listed} {
+        set verdict FAIL
+        append detail " (passes, so its row in signoff/pending must go)"
+        incr failures
+    } elseif {$passed} {
+        set verdict PASS
+    } elseif {$listed} {
+        set verdict OPEN
+    } else {
+        set verdict FAIL
         incr failures
     }
+    puts [format "%-4s %-22s %s" $verdict $name $detail]
 }
 proc finish {} {
     global failures
-    puts [expr {$failures ? "floorplan_check: $failures item(s) failed" : "floorplan_check: all items passed"}]
+    puts [expr {$failures ? "floorplan_check: $failures item(s) failed" : "floorplan_check: all items passed or open"}]
     exit [expr {$failures ? 1 : 0}]
 }
 

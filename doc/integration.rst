@@ -57,4 +57,6 @@ Pins
 Inputs and taps are on the west edge on M6, the sample output on the east
 edge, and the AHB-Lite slave, clocks, resets and scan on the north edge. The
 slice uses M1 to M7 for signals and M8 and M9 for power, and is fed from the
-flip-chip bumps above it.
+flip-chip bumps above it (VDD and VSS every 50 um for each rail, staggered).
+Its static IR drop is judged at the worst alignment of the bump array, so a
+slice may be placed at any offset to the array.

@@ -584,6 +584,11 @@ rail lie under every pad. The static IR drop is at most 3% on each rail with
 the macros at 4 mW for each 256x128, 3 mW for the 256x64 and 2 mW for each
 256x32.
 
+The core is not a multiple of the bump pitch, so the 32 slices of the chip see
+every alignment of the bump array. The static IR drop is judged at the
+alignment that puts the fewest bumps of each rail over the slice, which covers
+every other.
+
 Clocks
 ------
 

@@ -1,0 +1,19 @@
+.. ============================================================================
+.. index.rst  Table of the implementation runs
+.. ============================================================================
+
+==================
+Seimas-FDC runs
+==================
+
+Each run that decided something has a record in this folder. Timing is at
+SS for setup and FF for hold, in ps. Area is the placed standard-cell area.
+
+The runs are given below.
+
+====== ========== =========== ========= ========= ========= ========== ======= =============
+Run    Revision   Stage       WNS       TNS       Hold WNS  Overflow   DRC     Area (um2)
+====== ========== =========== ========= ========= ========= ========== ======= =============
+R01    base       synthesis   \-        \-        \-        \-         \-      5,953 (logic)
+R02    base       placement   -15.1     -41.6     -14.9     0          \-      6,584
+====== ========== =========== ========= ========= ========= ========== ======= =============
