@@ -4,6 +4,7 @@
 
 PYTHON     ?= python3
 NUM_CORES  ?= 4
+SIGNOFF_CORES ?= 4
 BUILD      := build
 SIGNOFF    := signoff/seimas_fdc.toml
 
@@ -64,14 +65,14 @@ clean-bench:
 include flow/flow.mk
 
 early: place
-	signoff run $(SIGNOFF) --early $(RESULTS)/3_place.odb
+	signoff run $(SIGNOFF) --early $(RESULTS)/3_place.odb -j $(SIGNOFF_CORES)
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
 signoff-function:
-	signoff run $(SIGNOFF) --only lock,design,bench
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
 test: cases-check signoff-function ci-place early
 

@@ -133,7 +133,7 @@ and keeps its value through a core reset.
 
 STATUS.IDLE is 1 when ``CTRL.ENABLE`` is 0, the core is idle and out of reset,
 and at least eight ``fab_clk`` cycles have passed since the last write to
-``CTRL``. STATUS.CORE_RESET is 1 while the fabric side sees the core domain in
+``CTRL`` or the end of a fabric reset. STATUS.CORE_RESET is 1 while the fabric side sees the core domain in
 reset. STATUS.TAP_ERROR is set when the tap stage drops a beat (see the
 specification, section Taps) and is cleared by writing 1 to bit 2.
 
@@ -147,7 +147,11 @@ TW_DATA0} at ``TW_INDEX`` and then increments ``TW_INDEX``. It holds
 ``hreadyout`` low until the core domain has written the entry, which takes at
 most 12 ``fab_clk`` cycles. If the fabric side sees the core reset while it
 waits, the write ends with an ERROR response, ``TW_INDEX`` is not incremented,
-and the entry is unknown.
+and the entry is unknown. A core reset that the fabric sees only after the
+core has written the entry ends the write with OKAY. A fabric reset during a
+commit leaves the entry at the old ``TW_INDEX`` and entry 0 unknown, so
+software reloads the table after it. The registers ``TW_DATA0`` to
+``TW_DATA3`` keep the written values when a write ends with ERROR.
 
 Load procedure:
 
