@@ -159,6 +159,14 @@ def case_full_scale(seed):
     beats += beats_from_taps([-32768], [0], 1)
     taps_real, taps_imag = extremes(rng, model.TAPS_MAX)
     beats += beats_from_taps(taps_real, taps_imag, model.BEATS_MAX)
+
+    # Rails into 192 taps of at most 1 LSB. T1 then writes only -2 to 1, so
+    # its detected headroom is 14, which no other case reaches.
+    rails_real, rails_imag = extremes(rng, model.HOP)
+    real = np.concatenate((real, rails_real))
+    imag = np.concatenate((imag, rails_imag))
+    taps_real, taps_imag = uniform(rng, model.TAPS_MAX, 1)
+    beats += beats_from_taps(taps_real, taps_imag, model.BEATS_MAX)
     return real, imag, beats
 
 

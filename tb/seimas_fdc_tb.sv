@@ -249,7 +249,13 @@ module seimas_fdc_tb;
         edges_after_rise++;
     end
     reset_was_high = core_rst_n;
-    stream_blocked = core_rst_n ? edges_after_rise <= 2 : edges_after_fall >= 3;
+
+    // In scan_mode the pin is the core reset, so no edge of its low time may
+    // complete a transfer.
+    if (scan_mode)
+      stream_blocked = !core_rst_n;
+    else
+      stream_blocked = core_rst_n ? edges_after_rise <= 2 : edges_after_fall >= 3;
 
     in_transfer  = in_valid && in_ready;
     tap_transfer = tap_valid && tap_ready;
@@ -547,15 +553,17 @@ module seimas_fdc_tb;
   endtask
 
   // in_ready and tap_ready must rise within 8 edges of the reset release,
-  // which itself comes 2 or 3 edges after core_rst_n rises.
-  task automatic check_release();
+  // which itself comes 2 or 3 edges after core_rst_n rises, or at once in
+  // scan_mode (last_edge 8).
+  task automatic check_release(input int last_edge = 11);
     while (!core_rst_n)
       @(posedge core_clk);
     @(posedge core_clk);
     @(negedge core_clk);
     while (edges_after_rise < 12)
       @(negedge core_clk);
-    if (in_ready_edge == 0 || in_ready_edge > 11 || tap_ready_edge == 0 || tap_ready_edge > 11)
+    if (in_ready_edge == 0 || in_ready_edge > last_edge || tap_ready_edge == 0
+        || tap_ready_edge > last_edge)
       bench_fail($sformatf("in_ready at edge %0d and tap_ready at edge %0d after core_rst_n rose",
                            in_ready_edge, tap_ready_edge));
     if (first_in_edge != in_ready_edge)
@@ -862,6 +870,23 @@ module seimas_fdc_tb;
     check_release();
     finish_case(case_limit(stream_a));
     reg_expect(CTRL_ADDR, 32'h1, "CTRL after a core reset");
+
+    // Resets in scan_mode, idle and in mid-traffic. scan_en stays 0, so the
+    // clock gates keep their function and only the reset path changes.
+    @(negedge core_clk);
+    scan_mode = 1'b1;
+    repeat (test_random.range(20, 200))
+      @(posedge core_clk);
+    core_reset(stream_b);
+    check_release(8);
+    repeat (test_random.range(1000, 7000))
+      @(posedge core_clk);
+    core_reset(stream_a);
+    check_release(8);
+    @(negedge core_clk);
+    scan_mode = 1'b0;
+    finish_case(case_limit(stream_a));
+    reg_expect(CTRL_ADDR, 32'h1, "CTRL after a core reset in scan_mode");
   endtask
 
   // ==========================================================================
@@ -1387,12 +1412,36 @@ module seimas_fdc_tb;
 
   task automatic run_short_sets();
     fdc_case stream;
+    int      set_ends[$];
+    int      start;
     stream = load_case("short_sets");
+    foreach (stream.beats[beat])
+      if (stream.beats[beat][64])
+        set_ends.push_back(beat);
     power_up();
     load_twiddles();
     set_enable(1'b1);
     set_modes(MODE_ALWAYS, MODE_ALWAYS, MODE_ALWAYS);
+
+    // The last beat of each set is held until its block waits for nothing
+    // else. The block then starts in the cycle after the set is staged and
+    // takes the beat count that the closing write has just stored.
+    tap_limit = set_ends[0];
     start_case(stream);
+    foreach (set_ends[set]) begin
+      tap_limit = set_ends[set];
+      start = core_cycle;
+      while (tap_index < set_ends[set] || source_index < (set + 1) * BLOCK_OUTPUTS
+             || (set > 0 && out_index <= (set - 1) * BLOCK_OUTPUTS)) begin
+        @(posedge core_clk);
+        if (core_cycle - start > case_limit(stream))
+          bench_fail($sformatf("set %0d: %0d beats, %0d samples and %0d outputs taken", set,
+                               tap_index, source_index, out_index));
+      end
+      repeat (100)
+        @(posedge core_clk);
+    end
+    tap_limit = -1;
     finish_case(case_limit(stream));
   endtask
 
