@@ -74,6 +74,14 @@ early: place
 signoff-function:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
-test: cases-check signoff-function ci-place early
+# The sign-off runs go beside the flow, which must run its stages one at a time
+test:
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory signoff-function > $(BUILD)/signoff-function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory cases-check ci-place early; flow=$$?; \
+	wait $$function; signoff=$$?; \
+	cat $(BUILD)/signoff-function.log; \
+	echo "test: flow and checks exit $$flow, sign-off of function exit $$signoff"; \
+	test $$flow -eq 0 -a $$signoff -eq 0
 
 ci: test
