@@ -68,6 +68,18 @@ early: place
 	signoff run $(SIGNOFF) --early $(RESULTS)/3_place.odb -j $(SIGNOFF_CORES)
 
 # ============================================================================
+# Own checks of a netlist (NETLIST= an .odb or .v; default the placed database)
+# ============================================================================
+
+NETLIST ?= $(RESULTS)/3_place.odb
+
+scan-check:
+	checks/scan_shift_sim $(NETLIST)
+
+four-state-check:
+	checks/four_state_sim $(NETLIST)
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
