@@ -84,7 +84,7 @@ four-state-check:
 # ============================================================================
 
 signoff-function:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
 # The sign-off runs go beside the flow, which must run its stages one at a time
 test:

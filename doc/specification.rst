@@ -565,10 +565,12 @@ East strip          egress, output registers, room for the rotator   14.00
 Total                                                                134.88
 =================== ================================================ ============
 
-The west pins are placed on M6 over the input column and land in the west
-strip. The AHB slave and the synchronizers sit in the band above the columns,
-under their pins on the north edge. The first cut is a core of about 135 um by
-175 um. The outline is fixed at RTL freeze at 52% utilization, defined as the
+The macros are placed on a 2.16 um grid, which keeps their pins on M4 tracks
+and rows, so a column of two 84 um macros or four 42 um banks stands 171.6 um
+as placed. The west pins are placed on M6 over the input column and land in
+the west strip. The AHB slave and the synchronizers sit in the band above the columns,
+under their pins on the north edge. The first cut is a core of 137.43 um by
+178.74 um (1.30:1), the least that holds the columns and the band. The outline is fixed at RTL freeze at 52% utilization, defined as the
 synthesized netlist's standard-cell area over the core area outside the macro
 footprints.
 

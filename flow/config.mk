@@ -77,3 +77,28 @@ export POST_DETAIL_PLACE_TCL    = $(FLOW_SCRIPTS)/supplies.tcl
 export MIN_ROUTING_LAYER        = M2
 export MAX_ROUTING_LAYER        = M7
 export MIN_CLK_ROUTING_LAYER    = M5
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The SRAM clock pins leave the net before the tree is built and join its
+# leaves after, so the tree builder puts no macro tree of its own beside the
+# register tree.
+export CTS_BUF_LIST             = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL              = $(FLOW_SCRIPTS)/cts_detach.tcl
+export POST_CTS_TCL             = $(FLOW_SCRIPTS)/cts_repair.tcl
+export CONSTRAINTS_SDC          = $(PROJECT_DIR)/constraints/seimas_fdc.sdc
+
+# Timing repair runs in POST_CTS_TCL, after the constraints are read again
+# against the built tree
+export SKIP_CTS_REPAIR_TIMING   = 1
+
+# Hold is repaired at both corners with 15 ps to spare (ps, like the SDC)
+export HOLD_SLACK_MARGIN        = 15
+
+# ============================================================================
+# Routing and finish
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_SCRIPTS)/grt_layers.tcl

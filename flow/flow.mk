@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     NUM_CORES=$(NUM_CORES) \
     VERILOG_FILES="$(RTL)"
 
-.PHONY: synth floorplan place ci-place floorplan-check place-check FORCE
+.PHONY: synth floorplan place cts grt route finish eco bumps ci-place floorplan-check place-check FORCE
 ifeq ($(.DEFAULT_GOAL),)
 .DEFAULT_GOAL := place
 endif
@@ -51,6 +51,18 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth \
 PLACE_INPUTS = $(STAMPS)/floorplan \
     $(addprefix $(PROJECT_DIR)/flow/scripts/,scan_stitch.tcl supplies.tcl parasitics.tcl)
 
+CTS_INPUTS = $(STAMPS)/place \
+    $(addprefix $(PROJECT_DIR)/flow/scripts/,cts_detach.tcl cts_repair.tcl)
+
+GRT_INPUTS = $(STAMPS)/cts \
+    $(PROJECT_DIR)/flow/scripts/grt_layers.tcl
+
+ROUTE_INPUTS  = $(STAMPS)/grt
+FINISH_INPUTS = $(STAMPS)/route
+
+ECO_INPUTS = $(STAMPS)/finish \
+    $(PROJECT_DIR)/flow/scripts/eco.tcl
+
 define write_stamp
 	@mkdir -p $(STAMPS)
 	@{ echo '$(1)'; cd $(PROJECT_DIR) && sha256sum $(patsubst $(PROJECT_DIR)/%,%,$(2)); } > $@.new
@@ -65,6 +77,21 @@ $(STAMPS)/floorplan: $(STAMPS)/synth FORCE
 
 $(STAMPS)/place: $(STAMPS)/floorplan FORCE
 	$(call write_stamp,$(DONT_USE) $(SETTINGS),$(PLACE_INPUTS))
+
+$(STAMPS)/cts: $(STAMPS)/place FORCE
+	$(call write_stamp,$(DONT_USE) $(SETTINGS),$(CTS_INPUTS))
+
+$(STAMPS)/grt: $(STAMPS)/cts FORCE
+	$(call write_stamp,$(DONT_USE) $(SETTINGS),$(GRT_INPUTS))
+
+$(STAMPS)/route: $(STAMPS)/grt FORCE
+	$(call write_stamp,$(DONT_USE) $(SETTINGS),$(ROUTE_INPUTS))
+
+$(STAMPS)/finish: $(STAMPS)/route FORCE
+	$(call write_stamp,$(DONT_USE) $(SETTINGS),$(FINISH_INPUTS))
+
+$(STAMPS)/eco: $(STAMPS)/finish FORCE
+	$(call write_stamp,$(DONT_USE) $(SETTINGS),$(ECO_INPUTS))
 
 FORCE:
 
@@ -88,6 +115,55 @@ place: $(RESULTS)/3_place.odb
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place | $(RESULTS)/2_floorplan.odb
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-place
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts | $(RESULTS)/3_place.odb
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-cts
+
+# Global route is a target of its own, so that congestion can be judged
+# before detailed routing starts
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt | $(RESULTS)/4_cts.odb
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route | $(RESULTS)/5_1_grt.odb
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+finish: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(STAMPS)/finish | $(RESULTS)/5_route.odb
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# The ECO starts from the final database and sign-off's parasitics of it, and
+# writes a variant of its own (eco). Sign-off reads that variant with
+# -D results=build/flow/results/asap7/seimas_fdc/eco.
+ECO_RESULTS  = $(WORK)/results/asap7/seimas_fdc/eco
+ECO_SPEF_DIR = $(PROJECT_DIR)/build/signoff/seimas_fdc/parasitics
+ECO_ORFS     = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco | $(RESULTS)/6_final.gds
+	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_START=$(RESULTS)/6_final.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+	$(ECO_ORFS) do-6_report do-gds
+
+# ============================================================================
+# Supply bumps
+# ============================================================================
+
+# The IR check's feed points, written into the sign-off configuration
+bumps: | $(RESULTS)/2_floorplan.odb
+	BUMPS_ODB=$(RESULTS)/2_floorplan.odb BUMPS_TOML=$(PROJECT_DIR)/signoff/seimas_fdc_bumps.toml \
+	    openroad -no_init -exit $(PROJECT_DIR)/flow/scripts/bumps.tcl
 
 # ============================================================================
 # Checks

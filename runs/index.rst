@@ -7,7 +7,9 @@ Seimas-FDC runs
 ==================
 
 Each run that decided something has a record in this folder. Timing is at
-SS for setup and FF for hold, in ps. Area is the placed standard-cell area.
+SS for setup and FF for hold, in ps. Area is the placed standard-cell area. R01 and R04 are
+synthesis and placement studies of the RTL, the others runs of the flow on the
+committed RTL.
 
 The runs are given below.
 
@@ -16,4 +18,6 @@ Run    Revision   Stage       WNS       TNS       Hold WNS  Overflow   DRC     A
 ====== ========== =========== ========= ========= ========= ========== ======= =============
 R01    base       synthesis   \-        \-        \-        \-         \-      5,953 (logic)
 R02    base       placement   -15.1     -41.6     -14.9     0          \-      6,584
+R03    base       sign-off    -7.6      -7.6      +4.3      0          0       7,417
+R04    base       placement   +108.5    0         \-        \-         \-      \-
 ====== ========== =========== ========= ========= ========= ========== ======= =============

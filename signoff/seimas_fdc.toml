@@ -2,7 +2,7 @@
 # seimas_fdc.toml  Sign-off configuration of revision base
 # ============================================================================
 
-include  = "signoff/seimas_fdc.limits.toml"
+include  = ["signoff/seimas_fdc.limits.toml", "signoff/seimas_fdc_bumps.toml"]
 design   = "design.json"
 patience = 4
 
@@ -88,3 +88,42 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched into chains after placement"
+
+# ============================================================================
+# Crossings between core_clk and fab_clk
+# ============================================================================
+
+# Each is a single level or toggle into a two-flip-flop synchronizer
+# (fdc_sync) of the receiving clock
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_idle", "u_regs.enable", "u_regs.twiddle_request", "u_tap_stage.tap_error_toggle", "u_twiddle_load.twiddle_acknowledge"]
+reason = "registered core idle state to STATUS.IDLE, CTRL.ENABLE to the core, and the twiddle request, acknowledge and tap error toggle of the handshakes between the domains"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_reset_sync.stage1"]
+reason = "asynchronous core reset, synchronized to core_clk for assertion and release by u_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset_sync.stage2"]
+reason = "the core domain's reset, seen by the fabric through u_regs.u_sync_core_reset so that a waiting twiddle write ends with an ERROR response"
+
+# The fabric holds the entry and its index while twiddle_request is up, and
+# the core writes them once its synchronized copy of the request is seen
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.g_word[*].word_value", "u_regs.twiddle_index"]
+to     = ["u_tw.wdata_q", "u_tw.addr_q"]
+reason = "twiddle entry and index, stable from before twiddle_request rises until the acknowledge returns"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "the slave tells a transfer by htrans[1] alone, since it treats SEQ and NONSEQ alike"

@@ -1,0 +1,126 @@
+# ============================================================================
+# cts_repair.tcl  SRAMs onto the tree, constraints again, repair
+# ============================================================================
+
+set block [ord::get_db_block]
+
+proc signal_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# ============================================================================
+# Leaves of the register tree
+# ============================================================================
+
+# A leaf is a net below the root that drives flip-flops. The walk goes down
+# through buffers only, so it never passes a clock gate or an inverter and
+# every leaf carries the rising edge of its root.
+proc tree_leaves {root} {
+    set leaves {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                set output [$inst findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            } elseif {[regexp {^(SDFH|DFF)} $master]} {
+                incr registers
+            }
+        }
+        if {$net ne $root && $registers > 0} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ============================================================================
+# SRAM clock pins
+# ============================================================================
+
+# Each SRAM takes the nearest leaf driver, and no two SRAMs share one
+set taken {}
+dict for {name net_name} $::sram_clock_nets {
+    set inst [$block findInst $name]
+    set pin [$inst findITerm clk]
+    set root [$block findNet $net_name]
+    lassign [pin_centre $pin] pin_x pin_y
+    set best ""
+    set best_distance 1e18
+    foreach leaf [tree_leaves $root] {
+        if {$leaf in $taken} {
+            continue
+        }
+        lassign [[[signal_driver $leaf] getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts_repair.tcl: no free leaf of $net_name for $name"
+    }
+    $pin connect $best
+    lappend taken $best
+    puts [format "CTS: %-24s on %-32s %6.1f um from its driver" $name [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# ============================================================================
+# Constraints on the built tree
+# ============================================================================
+
+# Port budgets count from the mean clock arrival, which exists only now
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+
+# The flow leaves scan_en and scan_mode free, which times their setup at the
+# functional period. Sign-off holds them constant in func and shifts at 10 ns,
+# so those setup checks are dropped here. Repair would otherwise spend its
+# time on scan_mode to in_ready, which cannot meet 941 ps. Hold stays checked.
+set_false_path -setup -from [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+repair_timing_helper -setup
+
+# Every SRAM input needs about 50 ps of hold at the fast corner, which took
+# the buffer limit (RSZ-0060) with plain buffers. The HB delay cells are freed
+# for this step alone, and the limit is raised.
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+repair_timing_helper -hold -max_buffer_percent 40
+set_dont_use $delay_cells
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
