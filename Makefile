@@ -13,7 +13,7 @@ MODELS     := $(sort $(wildcard tb/models/*.sv))
 BENCH      := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))" 2>/dev/null)
 BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('design.json'))['bench']['plusargs']))" 2>/dev/null)
 
-.PHONY: help test ci cases cases-check model-check bench lint design-check early signoff-function clean-bench
+.PHONY: signoff scan-check four-state-check help test ci cases cases-check model-check bench lint design-check early signoff-function clean-bench
 
 help:
 	@echo "make test         what CI runs: lock, design, bench, cases, flow to placement, early sign-off, floorplan check"
@@ -82,6 +82,13 @@ four-state-check:
 # ============================================================================
 # Sign-off
 # ============================================================================
+
+# Full rebuild to GDS, the whole sign-off and the project's own checks (hours)
+signoff: finish
+	signoff run $(SIGNOFF) -j $(NUM_CORES)
+	checks/scan_shift_sim $(RESULTS)/6_final.odb
+	checks/four_state_sim $(RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory floorplan-check
 
 signoff-function:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function

@@ -10,7 +10,6 @@ module fdc_butterfly #(
   input  logic                  load_first,
   input  logic                  load_second,
   input  logic                  product_pass,
-  input  logic                  inverse,
   input  logic [3:0][WIDTH-1:0] leg_re,
   input  logic [3:0][WIDTH-1:0] leg_im,
   output logic [3:0][WIDTH+1:0] result_re,
@@ -38,7 +37,8 @@ module fdc_butterfly #(
   // ==========================================================================
   // First half
   // ==========================================================================
-  // An inverse pass negates a3, which swaps the formulas of z1 and z3
+  // An inverse pass negates a3, which swaps the formulas of z1 and z3. Its
+  // legs 1 and 3 arrive swapped from the crossbar, so a3 needs no select.
   always_comb begin
     half_re_next[0] = u_re[0] + u_re[2];
     half_im_next[0] = u_im[0] + u_im[2];
@@ -46,14 +46,8 @@ module fdc_butterfly #(
     half_im_next[1] = u_im[0] - u_im[2];
     half_re_next[2] = u_re[1] + u_re[3];
     half_im_next[2] = u_im[1] + u_im[3];
-    if (inverse) begin
-      half_re_next[3] = u_re[3] - u_re[1];
-      half_im_next[3] = u_im[3] - u_im[1];
-    end
-    else begin
-      half_re_next[3] = u_re[1] - u_re[3];
-      half_im_next[3] = u_im[1] - u_im[3];
-    end
+    half_re_next[3] = u_re[1] - u_re[3];
+    half_im_next[3] = u_im[1] - u_im[3];
     if (product_pass) begin
       for (int leg = 1; leg < 4; leg++) begin
         half_re_next[leg] = (WIDTH+1)'(u_re[leg]);

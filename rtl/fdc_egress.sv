@@ -34,45 +34,53 @@ module fdc_egress (
   // --------------------------------------------------------------------------
   // Conversion and cross-fade arithmetic
   // --------------------------------------------------------------------------
+  // The shift arrives decoded from the stage before. A left shift saturates
+  // when a bit under the mask differs from the sign, or for any negative
+  // component when the shift is 16. A right shift by r rounds as
+  // (v >> r) + v[r-1], which equals (v + 2^(r-1)) >> r. This holds for D in
+  // [-17, 16] only, the range the sequencer clamps to.
   function automatic logic [15:0] convert(input logic [15:0] component,
-                                          input logic [5:0]  shift);
-    logic signed [31:0] scaled;
-    logic signed [17:0] rounded;
-    logic        [4:0]  right;
+                                          input logic        right,
+                                          input logic [4:0]  amount,
+                                          input logic [14:0] mask,
+                                          input logic        long_shift);
+    logic signed [15:0] value;
+    logic signed [15:0] quotient;
+    logic signed [15:0] halved;
+    logic               sign;
+    logic               mismatch;
     logic        [15:0] result;
-    if (!shift[5]) begin
-      scaled = 32'(signed'(component)) <<< shift[4:0];
-      if (scaled > 32'sd32767)
-        result = 16'h7fff;
-      else if (scaled < -32'sd32768)
-        result = 16'h8000;
-      else
-        result = scaled[15:0];
-    end
-    else begin
-      right   = 5'(-shift);
-      rounded = 18'(signed'(component)) + (18'sd1 <<< (right - 5'd1));
-      rounded = rounded >>> right;
-      result  = rounded[15:0];
-    end
+    value    = signed'(component);
+    sign     = component[15];
+    mismatch = |((component[14:0] ^ {15{sign}}) & mask);
+    quotient = value >>> amount;
+    halved   = quotient >>> 1;
+    if (right)
+      result = halved + 16'(quotient[0]);
+    else if (sign & (mismatch | long_shift))
+      result = 16'h8000;
+    else if (mismatch)
+      result = 16'h7fff;
+    else
+      result = component << amount;
     return result;
   endfunction
 
-  // old + ((new - old) * weight + 32) >> 6 equals the specified ramp, because
-  // 64 * old is a multiple of the divisor. The sum wraps in 16 bits, which is
-  // exact since the true result always fits.
+  // (64 * old + (new - old) * weight + 32) >> 6 equals the specified ramp,
+  // because 64 * old is a multiple of the divisor, and needs one adder tree.
+  // The sum wraps in 16 bits, which is exact since the true result always fits.
   // The weight is widened through a signed variable because Verilator 5.046
   // sign-extends signed'({1'b0, weight}) from bit 6 inside a size cast.
   function automatic logic [15:0] blend(input logic signed [16:0] difference,
                                         input logic        [15:0] old,
                                         input logic        [6:0]  weight);
     logic signed [7:0]  factor;
-    logic signed [24:0] product;
-    logic        [15:0] scaled;
-    factor  = signed'({1'b0, weight});
-    product = difference * factor;
-    scaled  = 16'((product + 25'sd32) >>> 6);
-    return old + scaled;
+    logic signed [24:0] base;
+    logic signed [24:0] total;
+    factor = signed'({1'b0, weight});
+    base   = 25'(signed'(old));
+    total  = (base <<< 6) + difference * factor + 25'sd32;
+    return total[21:6];
   endfunction
 
   // --------------------------------------------------------------------------
@@ -377,7 +385,11 @@ module fdc_egress (
   logic [4:0]        stage_clk;
 
   logic [31:0]       stage1_sample;
-  logic [5:0]        stage1_shift;
+  logic [5:0]        stage1_shift_next;
+  logic [1:0]        stage1_right;
+  logic [1:0][4:0]   stage1_amount;
+  logic [1:0][14:0]  stage1_mask;
+  logic [1:0]        stage1_long;
   logic              stage1_old_half;
   logic              stage1_mix;
   logic [6:0]        stage1_weight;
@@ -390,7 +402,7 @@ module fdc_egress (
   logic signed [16:0] stage3_difference_i;
   logic signed [16:0] stage3_difference_q;
   logic [31:0]        stage3_old;
-  logic [6:0]         stage3_weight;
+  logic [1:0][6:0]    stage3_weight;
 
   logic [31:0]       stage4_data;
 
@@ -447,19 +459,38 @@ module fdc_egress (
   // lane select
   // Body samples and first-block samples have no tail partner and fade
   // against zero. Body samples use weight 64, which passes the new value.
+  assign stage1_shift_next = old_half ? tail_shift : head_tag.shift;
+
   always_ff @(posedge stage_clk[0]) begin
     stage1_sample   <= old_half ? tail_word[32*lane +: 32] : new_word[new_read_pointer][32*lane +: 32];
-    stage1_shift    <= old_half ? tail_shift : head_tag.shift;
     stage1_old_half <= old_half;
     stage1_mix      <= head_tag.mix;
     stage1_weight   <= head_tag.fade ? {1'b0, head_tag.word, lane} : 7'd64;
   end
 
+  // shift decode
+  // Each component has its own kept copy to halve the fan-out into the
+  // shifters. A right shift stores r - 1, which is ~D in five bits.
+  for (genvar component = 0; component < 2; component++) begin : g_shift_decode
+    (* keep *)
+    always_ff @(posedge stage_clk[0]) begin
+      stage1_right[component]  <= stage1_shift_next[5];
+      stage1_amount[component] <= stage1_shift_next[5] ? ~stage1_shift_next[4:0] : stage1_shift_next[4:0];
+      stage1_mask[component]   <= ~(15'h7fff >> stage1_shift_next[4:0]);
+      stage1_long[component]   <= stage1_shift_next[4];
+    end
+  end
+
   // conversion
   // A tail half parks in stage2_old and leaves a bubble. Its sample half
   // follows in the next advance and finds it there.
-  assign stage1_converted[15:0]  = convert(stage1_sample[15:0], stage1_shift);
-  assign stage1_converted[31:16] = convert(stage1_sample[31:16], stage1_shift);
+  for (genvar component = 0; component < 2; component++) begin : g_convert
+    assign stage1_converted[16*component +: 16] = convert(stage1_sample[16*component +: 16],
+                                                          stage1_right[component],
+                                                          stage1_amount[component],
+                                                          stage1_mask[component],
+                                                          stage1_long[component]);
+  end
 
   always_ff @(posedge stage_clk[1]) begin
     stage2_new    <= stage1_converted;
@@ -475,13 +506,21 @@ module fdc_egress (
     stage3_difference_i <= 17'(signed'(stage2_new[15:0])) - 17'(signed'(stage2_old[15:0]));
     stage3_difference_q <= 17'(signed'(stage2_new[31:16])) - 17'(signed'(stage2_old[31:16]));
     stage3_old          <= stage2_old;
-    stage3_weight       <= stage2_weight;
+  end
+
+  // The weight has a kept copy per component, one for each partial-product
+  // array.
+  for (genvar component = 0; component < 2; component++) begin : g_weight
+    (* keep *)
+    always_ff @(posedge stage_clk[3]) begin
+      stage3_weight[component] <= stage2_weight;
+    end
   end
 
   // ramp
   always_ff @(posedge stage_clk[4]) begin
-    stage4_data[15:0]  <= blend(stage3_difference_i, stage3_old[15:0], stage3_weight);
-    stage4_data[31:16] <= blend(stage3_difference_q, stage3_old[31:16], stage3_weight);
+    stage4_data[15:0]  <= blend(stage3_difference_i, stage3_old[15:0], stage3_weight[0]);
+    stage4_data[31:16] <= blend(stage3_difference_q, stage3_old[31:16], stage3_weight[1]);
   end
 
   // --------------------------------------------------------------------------

@@ -99,11 +99,9 @@ module fdc_engine #(
   logic                source_b;
   logic                destination_b;
   logic                tap_pass;
-  logic                ring_pass;
   logic                product_pass;
   logic                output_pass;
   logic                inverse;
-  logic                first_block;
   logic [4:0]          input_shift;
   logic [3:0]          transfer_headroom;
   logic                load_read;
@@ -120,7 +118,9 @@ module fdc_engine #(
   logic [3:0]          cross_zero;
   logic [3:0]          ring_load;
   logic                ring_odd;
-  logic [3:0]          ring_select;
+  logic [2:0]          ring_select;
+  logic [3:0][1:0][3:0] ring_lane_select;
+  logic [3:0][1:0]     shift_select;
   logic [3:1][2:0]     transfer_select;
   logic [1:0]          write_rotate;
   logic [3:0]          lane_valid;
@@ -167,11 +167,9 @@ module fdc_engine #(
     .source_b              (source_b),
     .destination_b         (destination_b),
     .tap_pass              (tap_pass),
-    .ring_pass             (ring_pass),
     .product_pass          (product_pass),
     .output_pass           (output_pass),
     .inverse               (inverse),
-    .first_block           (first_block),
     .input_shift           (input_shift),
     .transfer_headroom     (transfer_headroom),
     .load_read             (load_read),
@@ -189,6 +187,8 @@ module fdc_engine #(
     .ring_load             (ring_load),
     .ring_odd              (ring_odd),
     .ring_select           (ring_select),
+    .ring_lane_select      (ring_lane_select),
+    .shift_select          (shift_select),
     .transfer_select       (transfer_select),
     .write_rotate          (write_rotate),
     .lane_valid            (lane_valid),
@@ -277,7 +277,7 @@ module fdc_engine #(
     .ring_odd    (ring_odd),
     .load        (ring_load),
     .select      (ring_select),
-    .leg0_zero   (first_block),
+    .lane_select (ring_lane_select),
     .legs        (ring_legs)
   );
 
@@ -289,17 +289,12 @@ module fdc_engine #(
   logic [3:0][E+1:0] result_re;
   logic [3:0][E+1:0] result_im;
 
-  // F1 shifts by the constant a = -3, which is wiring
+  // F1 shifts by the constant a = -3, which is wiring. The ring legs are zero
+  // outside F1 and the shift select is low in F1, so an OR joins the sources.
   always_comb begin
     for (int leg = 0; leg < 4; leg++) begin
-      if (ring_pass) begin
-        leg_re[leg] = scale(ring_legs[leg][15:0], 5'd0);
-        leg_im[leg] = scale(ring_legs[leg][31:16], 5'd0);
-      end
-      else begin
-        leg_re[leg] = shifted_re[leg];
-        leg_im[leg] = shifted_im[leg];
-      end
+      leg_re[leg] = scale(ring_legs[leg][15:0], 5'd0) | (shifted_re[leg] & {E{shift_select[leg][0]}});
+      leg_im[leg] = scale(ring_legs[leg][31:16], 5'd0) | (shifted_im[leg] & {E{shift_select[leg][1]}});
     end
   end
 
@@ -311,7 +306,6 @@ module fdc_engine #(
     .load_first   (load_first),
     .load_second  (load_second),
     .product_pass (product_pass),
-    .inverse      (inverse),
     .leg_re       (leg_re),
     .leg_im       (leg_im),
     .result_re    (result_re),

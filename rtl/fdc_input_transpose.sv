@@ -9,8 +9,8 @@ module fdc_input_transpose (
   input  logic [127:0]     ring1_rdata,
   input  logic             ring_odd,
   input  logic [3:0]       load,
-  input  logic [3:0]       select,
-  input  logic             leg0_zero,
+  input  logic [2:0]       select,
+  input  logic [3:0][1:0][3:0] lane_select,
   output logic [3:0][31:0] legs
 );
 
@@ -71,15 +71,19 @@ module fdc_input_transpose (
   // ==========================================================================
   // Lane select for butterfly 4m + lane
   // ==========================================================================
+  // Every leg and component has its own copy of the one-hot select, which is
+  // all zero outside F1 and for leg 0 of the first block.
   always_comb begin
+    logic [15:0] lane_value;
     for (int leg = 0; leg < 4; leg++) begin
-      legs[leg] = '0;
-      for (int lane = 0; lane < 4; lane++) begin
-        if (select[lane] && !(leg == 0 && leg0_zero)) begin
+      for (int component = 0; component < 2; component++) begin
+        legs[leg][16*component +: 16] = '0;
+        for (int lane = 0; lane < 4; lane++) begin
           if (leg < 3 && lane > leg)
-            legs[leg] = legs[leg] | kept[leg][32*(lane-leg-1) +: 32];
+            lane_value = kept[leg][32*(lane-leg-1) + 16*component +: 16];
           else
-            legs[leg] = legs[leg] | word[leg][32*lane +: 32];
+            lane_value = word[leg][32*lane + 16*component +: 16];
+          legs[leg][16*component +: 16] = legs[leg][16*component +: 16] | (lane_value & {16{lane_select[leg][component][lane]}});
         end
       end
     end

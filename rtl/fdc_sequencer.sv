@@ -46,11 +46,9 @@ module fdc_sequencer (
   output logic                source_b,
   output logic                destination_b,
   output logic                tap_pass,
-  output logic                ring_pass,
   output logic                product_pass,
   output logic                output_pass,
   output logic                inverse,
-  output logic                first_block,
   output logic [4:0]          input_shift,
   output logic [3:0]          transfer_headroom,
 
@@ -69,7 +67,9 @@ module fdc_sequencer (
   output logic [3:0]          cross_zero,
   output logic [3:0]          ring_load,
   output logic                ring_odd,
-  output logic [3:0]          ring_select,
+  output logic [2:0]          ring_select,
+  output logic [3:0][1:0][3:0] ring_lane_select,
+  output logic [3:0][1:0]     shift_select,
   output logic [3:1][2:0]     transfer_select,
   output logic [1:0]          write_rotate,
   output logic [3:0]          lane_valid,
@@ -194,6 +194,8 @@ module fdc_sequencer (
   logic       pass_advance;
   logic       config_load;
   logic [3:0] pass_next;
+  logic       ring_pass;
+  logic       first_block;
 
   assign block_start = enable & ~running & ring_window_ready & tap_set_staged;
 
@@ -314,6 +316,17 @@ module fdc_sequencer (
     inverse        <= (pass_next >= PASS_I1);
     butterfly_read <= (pass_next != PASS_T1) & (pass_next != PASS_F1) & (pass_next != PASS_P);
     twiddle_pass   <= (pass_next != PASS_P) & (pass_next != PASS_I5);
+  end
+
+  // Shifted-leg select, one copy per leg and component to keep its fan-out
+  // off the first-half adders. The keep stops synthesis merging the copies.
+  for (genvar leg = 0; leg < 4; leg++) begin : g_shift_select
+    for (genvar component = 0; component < 2; component++) begin : g_component
+      (* keep *)
+      always_ff @(posedge config_clk) begin
+        shift_select[leg][component] <= (pass_next != PASS_F1);
+      end
+    end
   end
 
   always_ff @(posedge config_clk) begin
@@ -530,12 +543,18 @@ module fdc_sequencer (
   assign load_shift = tag_valid[3] & ~ring_pass;
   assign load_first = tag_valid[4];
 
-  // T1 takes leg 0 from the tap lane and zeroes the others
+  // T1 takes leg 0 from the tap lane and zeroes the others. An inverse pass
+  // takes lane 4 - r into leg r, which swaps legs 1 and 3 and so negates a3
+  // without a select in the butterfly.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       if (tap_pass) begin
         cross_select[lane] = {1'b0, tag_index[2][0]};
         cross_zero[lane]   = (lane != 0) | tag_zero[2];
+      end
+      else if (inverse) begin
+        cross_select[lane] = tag_sub[2] - 2'(lane);
+        cross_zero[lane]   = 1'b0;
       end
       else begin
         cross_select[lane] = tag_sub[2] + 2'(lane);
@@ -546,8 +565,24 @@ module fdc_sequencer (
 
   // One-hot lane of the F1 butterfly entering the first half, decoded a
   // cycle early because it fans out to every leg ahead of the adders
+  logic [3:0] ring_select_next;
+
+  assign ring_select_next = {4{ring_pass & tag_valid[3]}} & (4'b0001 << tag_index[3][1:0]);
+
   always_ff @(posedge tag_clk) begin
-    ring_select <= {4{ring_pass & tag_valid[3]}} & (4'b0001 << tag_index[3][1:0]);
+    ring_select <= ring_select_next[2:0];
+  end
+
+  // The data select has one copy per leg and component, kept apart in
+  // synthesis, and leg 0 of the first block is zeroed here. ring_select
+  // only enables the clock gates of the kept lanes.
+  for (genvar leg = 0; leg < 4; leg++) begin : g_lane_select
+    for (genvar component = 0; component < 2; component++) begin : g_component
+      (* keep *)
+      always_ff @(posedge tag_clk) begin
+        ring_lane_select[leg][component] <= ring_select_next & {4{(leg != 0) | ~first_block}};
+      end
+    end
   end
 
   // ==========================================================================
