@@ -67,7 +67,7 @@ The findings are given below.
      - One source point per bump underestimated the static IR drop (about 3.4% at 2 W/mm2).
      - high
      - Each bump is a 16 um pad with source points along the M9 straps under it, and the M5 straps are denser over the banks.
-     - sign-off ``ir`` in the first full pass
+     - sign-off ``ir`` in the first full pass (run R03: 1.43% on VDD, 1.19% on VSS)
    * - DR-9
      - The transpose buffers made F1 and I5 16 and 19 cycles deep against the bound of 14.
      - moderate
@@ -92,4 +92,4 @@ The findings are given below.
      - Bumps stand every 50 um and the core is not a multiple of 50 um, so slices see different bump alignments, and one alignment can pass while another copy fails.
      - high
      - The static IR drop is judged at the worst bump offset in x and y, and the covered offsets are stated in the integration notes.
-     - sign-off ``ir`` at the worst offset (not yet run)
+     - sign-off ``ir`` at the worst offset (run R03: 1.43% on VDD with 6 bumps a rail)

@@ -9,33 +9,59 @@ the first 64 samples of each block against the previous block's tail. The
 slice is implemented flat as `seimas_fdc` in ASAP7 at 1.0625 GHz with 14 SRAM
 macros.
 
-<img src="runs/r02_first_place/layout.png" width="300" alt="Placed layout of revision base">
+<img src="runs/r03_first_full_pass/layout.png" width="300" alt="Routed layout of revision base">
 
-*Revision base after placement (run R02): macro columns in dark grey, engine
-registers in red, egress in green, ingress in blue.*
+*Revision base routed (run R03), first-cut outline of 141.75 x 183.06 um.*
 
 ## Status
 
-Revision base is placed (run R02). It is not signed off: the clock tree,
-routing and the full sign-off run are the next stage, and RTL freeze, the
-52% outline and revision final follow. Open items stand in `signoff/pending`.
-The figures below are from commit c1eb03a (RTL) and 893b7d2 (flow).
+Revision base has been routed to GDS and run through the whole sign-off once
+(run R03, RTL c1eb03a, flow 8433bac). It is **not signed off**: the run ended
+SIGNOFF FAIL on setup slack (-7.6 ps at one endpoint), clock-pin slew at TT,
+pin slew at three clock-gate pins, and the missing record. Every miss stands
+in `signoff/pending`. The RTL has since had its long paths fixed (R04, commit
+9c6ba84), which has been placed but not yet routed. RTL freeze, the 52%
+outline with re-stacked columns, and revision final are still to come.
 
 The targets and the measured results are given below.
 
-| Target                                   | Limit                 | Measured                     | Run            |
-|------------------------------------------|-----------------------|------------------------------|----------------|
-| Block period (`bench_block_cycles`)      | at most 4,608 cycles  | 4,407 cycles                 | bench workload |
-| Cells, revision base                     | about 46,000          | 42,954 synthesized           | R01, R02       |
-| Setup at SS, core_clk, after placement   | WNS at least -47 ps   | -15.1 ps (TNS -41.6 ps)      | R02            |
-| Setup at SS, fab_clk, after placement    | met                   | +852.9 ps                    | R02            |
-| Starting utilization                     | 52%                   | 42.6% (first-cut outline)    | R02, open      |
-| Outline aspect ratio                     | at most 1.3:1         | 1.301:1 (137.43 x 178.74 um)  | R02            |
-| SLVT share of cells                      | at most 32%           | 3.5%                         | R02            |
-| Routing layers                           | signals M1 to M7      | MAX_ROUTING_LAYER M7         | R02            |
-| Static IR drop per rail                  | at most 3%            | not yet run                  | \-             |
-| Hold at FF                               | met                   | not yet run (needs CTS)      | \-             |
-| Output SNR, model, noise at -12 dBFS     | \-                    | 59.5 dB                      | model check    |
+| Target                                   | Limit                 | Measured                         | Run            |
+|------------------------------------------|-----------------------|----------------------------------|----------------|
+| Block period (`bench_block_cycles`)      | at most 4,608 cycles  | 4,407 cycles                     | bench workload |
+| Cells, revision base                     | about 46,000          | 42,940 synthesized, 50,427 placed | R03           |
+| Setup at SS, func, routed                | met                   | -7.6 ps, 1 endpoint (open)       | R03            |
+| Hold at FF, func, routed                 | met                   | +4.3 ps                          | R03            |
+| Setup at SS after placement (issue bound)| WNS at least -47 ps   | -15.1 ps; +108.5 ps after R04    | R02, R04       |
+| Port skew at the core port registers     | at most 47 ps         | 34 ps                            | R03            |
+| Clock-pin slew at TT                     | at most 60 ps         | 99 ps at 18 pins (open)          | R03            |
+| Static IR drop per rail, worst bumps     | at most 3%            | 1.43% VDD, 1.19% VSS (estimate)  | R03            |
+| DRC, LVS, routing                        | clean                 | clean, 0 router violations       | R03            |
+| Starting utilization                     | 52%                   | 42.6% (first-cut outline, open)  | R02            |
+| Outline aspect ratio                     | at most 1.3:1         | core 137.43 x 178.74 um, 1.30:1  | R02            |
+| SLVT share of cells                      | at most 32%           | 3.5% after placement             | R02            |
+| Routing layers                           | signals M1 to M7      | M2 to M7 used, none above        | R03            |
+| Coverage, lines and branches             | at least 90%          | 99.8%, 99.7%                     | R03            |
+| Mutants caught, all and control          | 26 of 30, 14 of 20    | 28 of 30, 20 of 20               | R03            |
+| Power, workload                          | \-                    | 100.6 mW (estimate)              | R03            |
+| Output SNR, model, noise at -12 dBFS     | \-                    | 59.5 dB                          | model check    |
+
+Figures through the SRAM macros (timing, power, IR drop) rest on their
+typical-only Liberty and the specification's macro power, so they are
+estimates.
+
+## Known weaknesses
+
+- Two mutants survive every test at the ports: an inverted condition in the
+  egress block queue whose effect no port can show while `scan_en` is 0, and
+  a loader write during core reset whose entry the specification leaves
+  unknown. An inverted clock into one clock gate of the sequencer is visible
+  to timing only.
+- Seven flip-flops, the first stages of the synchronizers, are not scan
+  flip-flops (`signoff/pending`).
+- The scan shift check takes the expected chain order from the same netlist
+  unless it is given a listing from an earlier run.
+- The scripted ECO on the routed database stopped with DRT-1231 (a pin with
+  no access point) and has not yet served.
 
 ## Tools
 
@@ -51,11 +77,14 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It checks the committed test cases against their generator, runs `signoff`
-on the lock, the design description and the testbench, takes the design
+on the lock, the design description, the testbench, coverage and mutants, takes the design
 through synthesis, floorplan and placement, runs `signoff run --early` on the
 placed database, and holds the placed design to the floorplan and scan
 targets (`checks/floorplan_check.tcl`, `checks/place_check.tcl`). `make help`
-lists the other targets.
+lists the other targets. `make signoff` rebuilds the design to GDS and runs
+the whole sign-off and the project's own checks (scan shift through every
+chain, a four-state reset simulation, the floorplan check); it takes hours
+and runs outside CI.
 
 ## Contents
 
