@@ -13,7 +13,7 @@ MODELS     := $(sort $(wildcard tb/models/*.sv))
 BENCH      := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))" 2>/dev/null)
 BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('design.json'))['bench']['plusargs']))" 2>/dev/null)
 
-.PHONY: signoff scan-check four-state-check help test ci cases cases-check model-check bench lint design-check early signoff-function clean-bench
+.PHONY: signoff bumps-check clock-report scan-check four-state-check help test ci cases cases-check model-check bench lint design-check early signoff-function clean-bench
 
 help:
 	@echo "make test         what CI runs: lock, design, bench, cases, flow to placement, early sign-off, floorplan check"
@@ -83,12 +83,49 @@ four-state-check:
 # Sign-off
 # ============================================================================
 
-# Full rebuild to GDS, the whole sign-off and the project's own checks (hours)
+# Full rebuild to GDS, the whole sign-off and the project's own checks (hours).
+# Every step runs even when one before it fails, and the target fails if any
+# did. The bump list that the sign-off configuration includes must be the one
+# that the floorplan gives.
+SIGNOFF_OUT := $(BUILD)/signoff/seimas_fdc
+OWN         := $(BUILD)/own-checks
+
 signoff: finish
-	signoff run $(SIGNOFF) -j $(NUM_CORES)
-	checks/scan_shift_sim $(RESULTS)/6_final.odb
-	checks/four_state_sim $(RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory floorplan-check
+	@mkdir -p $(OWN); status=0; \
+	$(MAKE) --no-print-directory bumps-check || status=1; \
+	signoff run $(SIGNOFF) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	checks/scan_shift_sim $(RESULTS)/6_final.odb || status=1; \
+	checks/four_state_sim $(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_CHECK_ODB=$(RESULTS)/6_final.odb || status=1; \
+	echo "signoff: exit $$status (sign-off report $(SIGNOFF_OUT), own checks above)"; \
+	exit $$status
+
+bumps-check: | $(RESULTS)/2_floorplan.odb
+	@mkdir -p $(OWN)
+	BUMPS_ODB=$(RESULTS)/2_floorplan.odb BUMPS_TOML=$(abspath $(OWN))/seimas_fdc_bumps.toml \
+	    openroad -no_init -exit flow/scripts/bumps.tcl > $(OWN)/bumps.log 2>&1 || { tail -5 $(OWN)/bumps.log; exit 1; }
+	@cmp -s $(OWN)/seimas_fdc_bumps.toml signoff/seimas_fdc_bumps.toml || \
+	    { echo "bumps-check: signoff/seimas_fdc_bumps.toml is not the floorplan's (make bumps)"; exit 1; }
+	@echo "bumps-check: signoff/seimas_fdc_bumps.toml matches the floorplan"
+
+# Insertion delay, skew and clock-pin slew of each clock on the routed layout,
+# with sign-off's extracted parasitics, one session for each corner and mode
+CLOCK_CASES := SS.func TT.func FF.func SS.shift TT.shift FF.shift
+
+clock-report:
+	@mkdir -p $(OWN)/clocks; status=0; \
+	for case in $(CLOCK_CASES); do \
+	    corner=$${case%.*}; mode=$${case#*.}; \
+	    CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	    CLOCK_CORNER=$$corner SIGNOFF_MODE=$$mode CLOCK_REPORT=$(OWN)/clocks/$$case.txt PROJECT_DIR=$(CURDIR) \
+	    openroad -no_init -exit flow/scripts/clock_report.tcl > $(OWN)/clocks/$$case.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for case in $(CLOCK_CASES); do \
+	    test -s $(OWN)/clocks/$$case.txt || { echo "clock-report: no report for $$case ($(OWN)/clocks/$$case.log)"; status=1; continue; }; \
+	    cat $(OWN)/clocks/$$case.txt; \
+	done; exit $$status
 
 signoff-function:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function

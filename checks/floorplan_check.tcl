@@ -128,11 +128,10 @@ set free   [expr {$width * $height - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free}]
 set target $::env(FLOORPLAN_UTILIZATION)
 
-# A core that the columns and the band above them keep from shrinking is
-# named in the failure, since the columns must then be stacked anew
+# A core that the macro columns keep from shrinking is named in the
+# failure, since the columns must then be stacked anew
 set column_height [expr {[um [lindex [span [dict values $macros]] 3]] - [um [$core yMin]]}]
-set floor_height  [expr {$column_height + 7.0}]
-set at_least [expr {$height <= $floor_height + 0.3}]
+set at_least [expr {$height <= $column_height + 0.3}]
 set aspect [expr {$height / $width}]
 item utilization [expr {abs($utilization - $target) <= 0.5}] \
     [format "%.1f%% of %.0f um2 free core (target %s%%)%s" $utilization $free $target \

@@ -66,7 +66,13 @@ export PDN_TCL                  = $(FLOW_SCRIPTS)/pdn.tcl
 # Placement
 # ============================================================================
 
-export PLACE_DENSITY            = 0.62
+# The engine strip holds most of the logic at about 63% after repair
+export PLACE_DENSITY            = 0.66
+
+# Repair aims 20% under the slew limits. Routed wires came out longer than
+# the placement estimate, and R03 missed the 320 ps limit by 41 ps at the
+# enables of two clock gates.
+export SLEW_MARGIN              = 20
 export POST_GLOBAL_PLACE_TCL    = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL    = $(FLOW_SCRIPTS)/supplies.tcl
 
@@ -86,6 +92,11 @@ export MIN_CLK_ROUTING_LAYER    = M5
 # leaves after, so the tree builder puts no macro tree of its own beside the
 # register tree.
 export CTS_BUF_LIST             = BUFx12_ASAP7_75t_L
+
+# Clusters at most 30 um across: in R03 the flip-flops farthest from their
+# leaf buffer saw 99 ps of clock slew at TT, against the limit of 60 ps
+export CTS_CLUSTER_SIZE         = 20
+export CTS_CLUSTER_DIAMETER     = 30
 export PRE_CTS_TCL              = $(FLOW_SCRIPTS)/cts_detach.tcl
 export POST_CTS_TCL             = $(FLOW_SCRIPTS)/cts_repair.tcl
 export CONSTRAINTS_SDC          = $(PROJECT_DIR)/constraints/seimas_fdc.sdc

@@ -3,8 +3,9 @@
 # ============================================================================
 
 # First-cut widths in um, west to east. The macro columns are fixed by their
-# macros; width beyond the first cut goes to the three logic strips in
-# proportion to their first-cut widths.
+# macros; the difference between the core width and the first cut is shared
+# by the three logic strips in proportion to their first-cut widths, so the
+# strips widen in a wider core and narrow in a narrower one.
 set ::column_widths {
     input    16.72
     west     14.0
@@ -16,10 +17,10 @@ set ::column_widths {
     east     14.0
 }
 set ::logic_strips {west engine east}
-# Macros stack on a 2.16 um grid (see macro_place.tcl): four banks of 42 um
-# take 171.6 um, and the input column's two 84 um macros 168.24 um
-set ::column_height 171.6
-set ::input_column_height 168.24
+# Macros in a column abut (see macro_place.tcl): four banks of 42 um and two
+# macros of 84 um both stand 168 um
+set ::column_height 168.0
+set ::input_column_height 168.0
 
 proc column_width_sum {} {
     set sum 0.0
@@ -35,7 +36,7 @@ proc column_plan {core_x core_width} {
     foreach strip $::logic_strips {
         set strip_sum [expr {$strip_sum + [dict get $::column_widths $strip]}]
     }
-    set extra [expr {max(0.0, $core_width - [column_width_sum])}]
+    set extra [expr {$core_width - [column_width_sum]}]
     set plan [dict create]
     set x $core_x
     dict for {name width} $::column_widths {

@@ -87,6 +87,116 @@ dict for {name net_name} $::sram_clock_nets {
 }
 
 # ============================================================================
+# Far sinks
+# ============================================================================
+
+# The tree builder gives each gated clock a small tree below its gate. A
+# register placed far from the other registers of its gate then hangs on a
+# leaf up to 115 um away, and in R03 such pins saw up to 99 ps of clock slew
+# at TT against the limit of 60 ps. Each group of sinks more than 40 um from
+# their driver gets a clock buffer of its own at the group's centre.
+set far_distance [ord::microns_to_dbu 40.0]
+set group_span   [ord::microns_to_dbu 15.0]
+set far_buffer   BUFx12_ASAP7_75t_L
+
+# Nets of the clock network below a port, through buffers, inverters and
+# clock gates
+proc clock_network_nets {port} {
+    set block [ord::get_db_block]
+    set root [$block findNet $port]
+    if {$root eq "NULL"} {
+        error "cts_repair.tcl: no net on port $port"
+    }
+    set nets [list $root]
+    set found {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net in $found} {
+            continue
+        }
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# insert_buffer works on the estimated parasitics of the netlist as it stands
+estimate_parasitics -placement
+set far_count 0
+foreach port {core_clk fab_clk} {
+    foreach net [clock_network_nets $port] {
+        set driver [signal_driver $net]
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [pin_centre $driver] driver_x driver_y
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+                continue
+            }
+            lassign [pin_centre $iterm] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $far_distance} {
+                lappend far [list $iterm $x $y]
+            }
+        }
+        while {[llength $far]} {
+            lassign [lindex $far 0] first first_x first_y
+            set group {}
+            set rest {}
+            foreach sink $far {
+                lassign $sink iterm x y
+                if {abs($x - $first_x) + abs($y - $first_y) <= $group_span} {
+                    lappend group $sink
+                } else {
+                    lappend rest $sink
+                }
+            }
+            set far $rest
+            set pins {}
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach sink $group {
+                lassign $sink iterm x y
+                set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                set pin [get_pins -quiet $name]
+                if {[llength $pin] != 1} {
+                    error "cts_repair.tcl: cannot find the pin $name"
+                }
+                lappend pins $pin
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set centre_x [ord::dbu_to_microns [expr {round($sum_x / [llength $group])}]]
+            set centre_y [ord::dbu_to_microns [expr {round($sum_y / [llength $group])}]]
+            insert_buffer -buffer_cell $far_buffer -net [get_nets [$net getName]] -load_pins $pins \
+                -location [list $centre_x $centre_y] -buffer_name clkfar_$far_count -net_name clkfar_net_$far_count
+            puts [format "CTS: clkfar_%d for %d sinks of %s at (%.1f, %.1f)" $far_count [llength $group] \
+                [$net getName] $centre_x $centre_y]
+            incr far_count
+        }
+    }
+}
+puts "CTS: $far_count buffers for far clock sinks"
+
+# ============================================================================
 # Constraints on the built tree
 # ============================================================================
 

@@ -19,21 +19,32 @@ foreach inst [$block getInsts] {
 }
 
 # Utilization is cell area over the core outside the macros. The core is as
-# tall as the aspect limit allows, never lower than the columns plus the band
-# above them, and never narrower than the columns or that height allows.
+# tall as the aspect limit allows for that area, and never lower than the
+# macro columns. Its width then gives the area, and the logic strips take up
+# the difference from the first-cut width sum (columns.tcl), each keeping at
+# least half of its first-cut width.
 set utilization  [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
 set aspect_limit $::env(FLOORPLAN_ASPECT_MAX)
-set band_minimum 7.0
 set margin       2.16
 set site_width   0.054
 set row_height   0.27
 
 set core_area  [expr {$cell_area / $utilization + $macro_area}]
-set height_min [expr {$::column_height + $band_minimum}]
-set width  [expr {max([column_width_sum], $height_min / $aspect_limit, sqrt($core_area / $aspect_limit))}]
-set height [expr {max($height_min, $core_area / $width)}]
-set width  [expr {ceil($width / $site_width - 1e-6) * $site_width}]
-set height [expr {ceil($height / $row_height - 1e-6) * $row_height}]
+set height [expr {floor(sqrt($core_area * $aspect_limit) / $row_height + 1e-6) * $row_height}]
+set height [expr {max($height, ceil($::column_height / $row_height - 1e-6) * $row_height)}]
+set width  [expr {ceil($core_area / $height / $site_width - 1e-6) * $site_width}]
+set strip_least 0.0
+set macro_columns 0.0
+dict for {name first_cut} $::column_widths {
+    if {$name in $::logic_strips} {
+        set strip_least [expr {$strip_least + $first_cut / 2.0}]
+    } else {
+        set macro_columns [expr {$macro_columns + $first_cut}]
+    }
+}
+if {$width < $macro_columns + $strip_least} {
+    error "floorplan.tcl: core width $width um leaves the logic strips under half their first cut"
+}
 
 set core_x [expr {$margin}]
 set core_y [expr {$margin}]

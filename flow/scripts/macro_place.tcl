@@ -11,9 +11,12 @@ set core_y [ord::dbu_to_microns [$core yMin]]
 set plan [column_plan $core_x [ord::dbu_to_microns [$core dx]]]
 set site_width 0.054
 
-# Macro rows step on 2.16 um, the grid common to placement rows (0.27 um) and
-# M4 tracks (0.048 um), so every macro pin lands on a track
-set stack_grid 2.16
+# The south core edge lies on the 2.16 um grid common to placement rows
+# (0.27 um) and M4 tracks (0.048 um). The macros of a column abut: their
+# heights (42 and 84 um) are whole multiples of the M4 pitch, so every macro
+# pin lands on a track. Their outermost M4 supply stripes keep 0.048 um apart
+# across the joint.
+set m4_pitch 0.048
 
 # Macros by the name of their wrapper instance
 set macros [dict create]
@@ -64,7 +67,10 @@ foreach {column x orientation wrappers} $columns {
         set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
         $inst setPlacementStatus FIRM
-        set y [expr {$core_y + ceil(($y - $core_y + $height) / $stack_grid - 1e-6) * $stack_grid}]
+        if {abs($height / $m4_pitch - round($height / $m4_pitch)) > 1e-6} {
+            error "macro_place.tcl: [$inst getName] is $height um tall, off the M4 pitch"
+        }
+        set y [expr {$y + $height}]
         dict unset macros $wrapper
     }
 }

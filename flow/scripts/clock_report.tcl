@@ -1,0 +1,146 @@
+# ============================================================================
+# clock_report.tcl  Insertion delay, skew and clock-pin slew of each clock
+# ============================================================================
+
+# A measurement of the routed layout, one corner and one mode a session, with
+# the extracted parasitics of that corner. Environment:
+#   CLOCK_ODB      routed database
+#   CLOCK_SPEF     SPEF of the corner
+#   CLOCK_CORNER   SS, TT or FF
+#   SIGNOFF_MODE   func or shift (read by the SDC)
+#   CLOCK_REPORT   file to write
+#   CLOCK_SLEW_PS  slew to count pins above (the limit at typical is 60 ps)
+# Latency is the rising-edge arrival at each register, gate and SRAM clock
+# pin (the late arrival, as setup sees it, and the early one, as hold sees
+# it); skew is the spread of the late arrivals. Slew is taken at every pin of
+# every net of the clock network, sinks and tree cells alike.
+
+foreach name {CLOCK_ODB CLOCK_SPEF CLOCK_CORNER SIGNOFF_MODE CLOCK_REPORT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "clock_report.tcl: $name is not set"
+    }
+}
+set corner $::env(CLOCK_CORNER)
+set slew_limit [expr {[info exists ::env(CLOCK_SLEW_PS)] ? $::env(CLOCK_SLEW_PS) : 60.0}]
+if {$corner ni {SS TT FF}} {
+    error "clock_report.tcl: unknown corner $corner"
+}
+set platform $::env(FLOW_HOME)/platforms/asap7
+set libraries [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_${corner}_nldm_2*.lib*]
+if {[llength $libraries] == 0} {
+    error "clock_report.tcl: no $corner Liberty under $platform/lib/NLDM"
+}
+foreach library $libraries {
+    read_liberty $library
+}
+foreach macro {fakeram7_256x32 fakeram_256x128 fakeram_256x64} {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+read_db $::env(CLOCK_ODB)
+read_sdc $::env(PROJECT_DIR)/constraints/seimas_fdc.sdc
+read_spef $::env(CLOCK_SPEF)
+
+# Pins of the clock network: from each clock port down through buffers,
+# inverters and clock gates to the first pin that is no cell of the tree
+proc clock_network {port} {
+    set sinks {}
+    set tree {}
+    set root [get_nets -quiet $port]
+    if {$root eq ""} {
+        error "clock_report.tcl: no net on port $port"
+    }
+    set nets [list $root]
+    set seen {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set name [get_full_name $net]
+        if {$name in $seen} {
+            continue
+        }
+        lappend seen $name
+        foreach pin [get_pins -quiet -of_objects $net] {
+            if {[get_property $pin direction] ne "input"} {
+                continue
+            }
+            set inst [get_cells -of_objects $pin]
+            set master [get_property $inst ref_name]
+            if {[regexp {^(BUF|INV|CKINV|ICG)} $master] && [get_property $pin lib_pin_name] in {A CLK}} {
+                lappend tree $pin
+                foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+                    lappend tree $output
+                    set next [get_nets -quiet -of_objects $output]
+                    if {$next ne "" && $next ne "NULL"} {
+                        lappend nets $next
+                    }
+                }
+            } else {
+                lappend sinks $pin
+            }
+        }
+    }
+    return [list $sinks $tree]
+}
+
+set out [open $::env(CLOCK_REPORT) w]
+puts $out "# clock_report.tcl: $corner, mode $::env(SIGNOFF_MODE), [file tail $::env(CLOCK_ODB)], [file tail $::env(CLOCK_SPEF)]"
+puts $out [format "%-8s %6s %8s %8s %8s %8s %8s %10s %6s %10s %6s" clock sinks "min_ps" "mean_ps" "max_ps" "skew_ps" \
+    "early_ps" "sink_slew" "over" "tree_slew" "over"]
+set worst_lines {}
+foreach {clock port} {core_clk core_clk fab_clk fab_clk} {
+    lassign [clock_network $port] sinks tree
+    if {[llength $sinks] == 0} {
+        error "clock_report.tcl: no sinks on $clock"
+    }
+    set late {}
+    set early {}
+    set worst_sink 0.0
+    set sinks_over 0
+    set worst_sink_pin ""
+    foreach pin $sinks {
+        set arrival [get_property $pin arrival_max_rise]
+        set first   [get_property $pin arrival_min_rise]
+        if {$arrival eq "" || $first eq ""} {
+            error "clock_report.tcl: no arrival at [get_full_name $pin]"
+        }
+        lappend late $arrival
+        lappend early $first
+        set slew [get_property $pin slew_max_rise]
+        if {$slew > $slew_limit} {
+            incr sinks_over
+        }
+        if {$slew > $worst_sink} {
+            set worst_sink $slew
+            set worst_sink_pin [get_full_name $pin]
+        }
+    }
+    set worst_tree 0.0
+    set tree_over 0
+    set worst_tree_pin ""
+    foreach pin $tree {
+        set slew [get_property $pin slew_max_rise]
+        if {$slew > $slew_limit} {
+            incr tree_over
+        }
+        if {$slew > $worst_tree} {
+            set worst_tree $slew
+            set worst_tree_pin [get_full_name $pin]
+        }
+    }
+    set late  [lsort -real $late]
+    set early [lsort -real $early]
+    set sum 0.0
+    foreach value $late {
+        set sum [expr {$sum + $value}]
+    }
+    set mean [expr {$sum / [llength $late]}]
+    set skew [expr {[lindex $late end] - [lindex $late 0]}]
+    puts $out [format "%-8s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %10.1f %6d %10.1f %6d" $clock [llength $sinks] \
+        [lindex $late 0] $mean [lindex $late end] $skew [lindex $early 0] $worst_sink $sinks_over $worst_tree $tree_over]
+    lappend worst_lines "# $clock: worst sink slew at $worst_sink_pin, worst tree slew at $worst_tree_pin"
+}
+lappend worst_lines "# over: pins above $slew_limit ps; slew is the late rising slew"
+foreach line $worst_lines {
+    puts $out $line
+}
+close $out
