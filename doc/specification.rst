@@ -543,36 +543,63 @@ only while ``STATUS.IDLE`` is set.
 Physical plan
 =============
 
+RTL freeze
+----------
+
+The RTL of revision base (``rtl/``) is frozen at commit 9c6ba84, its last
+change, which took the long paths out of the engine and the egress. The outline
+below is computed from the netlist that this RTL synthesizes to. A later change
+to the RTL of revision base needs a reason from a timing or sign-off report, a
+review finding or a failing test, given in its commit message.
+
 Floorplan
 ---------
 
 The floorplan follows the data flow from west to east. Every macro column is
 168 um tall, and every pin edge faces a strip of logic.
 
-The columns and strips are given below from west to east.
+The columns and strips are given below from west to east, with the first-cut
+widths and the widths at RTL freeze.
 
-=================== ================================================ ============
-Column or strip     Contents                                          Width (um)
-=================== ================================================ ============
-Input column        u_ir0, u_ir1, pins east, on the west core edge    16.72
-West strip          port registers, ingress, tap writer, port muxes  14.00
-Twiddle column      u_tw, u_tf, pins west, back to back with set A    16.72
-Set A               u_ws_a_bank0 to 3, pins east                       8.36
-Engine strip        engine datapath and sequencer                    40.00
-Set B               u_ws_b_bank0 to 3, pins west                       8.36
-Output column       u_or, u_ts, pins east, back to back with set B    16.72
-East strip          egress, output registers, room for the rotator   14.00
-Total                                                                134.88
-=================== ================================================ ============
+=================== ================================================ =============== ============
+Column or strip     Contents                                         First cut (um)  Freeze (um)
+=================== ================================================ =============== ============
+Input column        u_ir0, u_ir1, pins east, on the west core edge   16.72           16.72
+West strip          port registers, ingress, tap writer, port muxes  14.00           12.98
+Twiddle column      u_tw, u_tf, pins west, back to back with set A   16.72           16.72
+Set A               u_ws_a_bank0 to 3, pins east                     8.36            8.36
+Engine strip        engine datapath and sequencer                    40.00           37.08
+Set B               u_ws_b_bank0 to 3, pins west                     8.36            8.36
+Output column       u_or, u_ts, pins east, back to back with set B   16.72           16.72
+East strip          egress, output registers, room for the rotator   14.00           12.98
+Total                                                                134.88          129.92
+=================== ================================================ =============== ============
 
-The macros are placed on a 2.16 um grid, which keeps their pins on M4 tracks
-and rows, so a column of two 84 um macros or four 42 um banks stands 171.6 um
-as placed. The west pins are placed on M6 over the input column and land in
-the west strip. The AHB slave and the synchronizers sit in the band above the columns,
-under their pins on the north edge. The first cut is a core of 137.43 um by
-178.74 um (1.30:1), the least that holds the columns and the band. The outline is fixed at RTL freeze at 52% utilization, defined as the
+The macros of a column abut, stacked from the south core edge. Their heights
+(42 um and 84 um) are whole multiples of the M4 pitch, so every macro pin lands
+on an M4 track, and the outermost M4 supply stripes of two abutting macros stay
+0.048 um apart. A column of two 84 um macros or four 42 um banks stands
+168 um; the output column (84 um and 42 um) stands 126 um, with logic above it.
+The west pins are placed on M6 over the input column and land in the west
+strip. The AHB slave and the synchronizers sit at the north end of the west
+strip and the engine strip, under their pins on the north edge.
+
+The outline is fixed at RTL freeze at 52% starting utilization, defined as the
 synthesized netlist's standard-cell area over the core area outside the macro
-footprints.
+footprints. The first cut (137.43 um by 178.74 um, with a band of 7 um above
+columns stacked on a 2.16 um grid) gave 42.6%, and 52% at 1.3:1 allows a core
+at most 169 um tall, so the columns were re-stacked as above and the band was
+given up. The logic strips share the width short of the first cut in
+proportion to their first-cut widths. For the frozen base netlist (standard-cell
+area 5,923.2 um2, macro area 10,533.6 um2) the outline is:
+
+================================= ==========================================
+Item                              Value
+================================= ==========================================
+Core                              129.924 um x 168.750 um (1.30:1), 21,925 um2
+Die (2.16 um margin each side)    134.244 um x 173.070 um, 23,234 um2
+Starting utilization              52.0%
+================================= ==========================================
 
 Power grid
 ----------

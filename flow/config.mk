@@ -66,13 +66,16 @@ export PDN_TCL                  = $(FLOW_SCRIPTS)/pdn.tcl
 # Placement
 # ============================================================================
 
-# The engine strip holds most of the logic at about 63% after repair
-export PLACE_DENSITY            = 0.66
+# Placement spreads the cells to at most 60% a bin. At 66%, the hold buffers
+# of the SRAM inputs and the tree filled the north of the west strip to
+# 93-100%, and detailed placement after the global-route repair failed there.
+export PLACE_DENSITY            = 0.60
 
-# Repair aims 20% under the slew limits. Routed wires came out longer than
+# Repair aims 10% under the slew limits. Routed wires came out longer than
 # the placement estimate, and R03 missed the 320 ps limit by 41 ps at the
-# enables of two clock gates.
-export SLEW_MARGIN              = 20
+# enables of two clock gates. A margin of 20% took 402 buffers at global
+# route.
+export SLEW_MARGIN              = 10
 export POST_GLOBAL_PLACE_TCL    = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL    = $(FLOW_SCRIPTS)/supplies.tcl
 
