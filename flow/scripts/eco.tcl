@@ -110,35 +110,92 @@ repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 
 # Only new and resized cells move in legalization
-set moved {}
+set held {}
+set held_names [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
-        lappend moved $inst
+        lappend held $inst
+        dict set held_names $name 1
     }
 }
 detailed_placement
-foreach inst $moved {
+foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# Old wires of every net whose pins changed or moved
-set rerouted 0
+# Old wires of every net whose pins changed or moved, and of every net on a
+# cell beside a new, resized or moved one. The router found no access point
+# on such a neighbour's pin (DRT-1231) when only the changed nets were
+# destroyed, since the new cells stand where its old wires reached the pin.
+set changed_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
     }
     set name [$net getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [net_shape $net]} {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr rerouted
+        lappend changed_nets $net
     }
 }
-puts "ECO: $rerouted nets to route again"
+set bin [ord::microns_to_dbu 5.0]
+set reach [ord::microns_to_dbu 1.0]
+set bins [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+}
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $held_names $name]} {
+        continue
+    }
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_WELLTAP}} {
+        continue
+    }
+    lappend touched $inst
+}
+set neighbour_nets {}
+foreach inst $touched {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+            if {![dict exists $bins "$bx,$by"]} {
+                continue
+            }
+            foreach other [dict get $bins "$bx,$by"] {
+                set area [$other getBBox]
+                if {[$area xMax] < $x0 || [$area xMin] > $x1 || [$area yMax] < $y0 || [$area yMin] > $y1} {
+                    continue
+                }
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial]} {
+                        lappend neighbour_nets $net
+                    }
+                }
+            }
+        }
+    }
+}
+set rerouted 0
+foreach net [lsort -unique [concat $changed_nets $neighbour_nets]] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+}
+puts "ECO: [llength $touched] new, resized or moved cells, [llength $changed_nets] changed nets, $rerouted nets to route again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
