@@ -3,3 +3,25 @@
 # ============================================================================
 
 set_global_routing_layer_adjustment M2-M7 0.25
+
+# ============================================================================
+# Legalization reach
+# ============================================================================
+
+# The repair at global route adds buffers where the strips are fullest: the
+# north of the west strip, a 13 um channel between the input and twiddle
+# columns, where the AHB slave, the ingress and the hold buffers of four SRAMs
+# meet. Within the default reach of 27 um (500 sites, 100 rows) detailed
+# placement found no site for about a dozen cells there (DPL-0036). The
+# legalizations of this stage may move a cell up to 90 um along the strip
+# and 60 um across it (the option is in um), where the strip has room
+# further south.
+if {[info commands ::stock_detailed_placement] eq ""} {
+    rename ::detailed_placement ::stock_detailed_placement
+    proc ::detailed_placement {args} {
+        if {"-max_displacement" ni $args} {
+            set args [linsert $args 0 -max_displacement {60 90}]
+        }
+        uplevel 1 [list ::stock_detailed_placement {*}$args]
+    }
+}
