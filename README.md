@@ -11,17 +11,24 @@ macros.
 
 <img src="runs/r03_first_full_pass/layout.png" width="300" alt="Routed layout of revision base">
 
-*Revision base routed (run R03), first-cut outline of 141.75 x 183.06 um.*
+*Revision base routed (run R03), first-cut outline of 141.75 x 183.06 um; the frozen outline is 134.244 x 173.070 um (R05, `runs/r05_outline_52/placement.png`).*
 
 ## Status
 
 Revision base has been routed to GDS and run through the whole sign-off once
-(run R03, RTL c1eb03a, flow 8433bac). It is **not signed off**: the run ended
-SIGNOFF FAIL on setup slack (-7.6 ps at one endpoint), clock-pin slew at TT,
-pin slew at three clock-gate pins, and the missing record. Every miss stands
-in `signoff/pending`. The RTL has since had its long paths fixed (R04, commit
-9c6ba84), which has been placed but not yet routed. RTL freeze, the 52%
-outline with re-stacked columns, and revision final are still to come.
+(run R03, RTL c1eb03a, flow 8433bac, first-cut outline). It is **not signed
+off**: that run ended SIGNOFF FAIL on setup slack (-7.6 ps at one endpoint),
+clock-pin slew at TT, pin slew at three clock-gate pins, and the missing
+record; every miss stands in `signoff/pending`.
+
+The RTL of revision base is **frozen at commit 9c6ba84** (see the
+specification, section Physical plan, RTL freeze). The outline is now fixed
+at 52% starting utilization with abutted macro columns: core 129.924 x
+168.750 um (1.30:1), die 134.244 x 173.070 um (23,234 um2). Run R05 takes the
+frozen RTL through `make signoff` from a clean checkout on this outline; its
+record is `runs/r05_outline_52/record.rst`, which says how far it got. R03's
+figures below are from the first-cut outline and the RTL before freeze.
+Revision final is still to come.
 
 The targets and the measured results are given below.
 
@@ -31,13 +38,13 @@ The targets and the measured results are given below.
 | Cells, revision base                     | about 46,000          | 42,940 synthesized, 50,427 placed | R03           |
 | Setup at SS, func, routed                | met                   | -7.6 ps, 1 endpoint (open)       | R03            |
 | Hold at FF, func, routed                 | met                   | +4.3 ps                          | R03            |
-| Setup at SS after placement (issue bound)| WNS at least -47 ps   | -15.1 ps; +108.5 ps after R04    | R02, R04       |
+| Setup at SS after placement              | WNS at least -47 ps   | -15.1 ps; +108.5 ps; +84.0 ps on the 52% outline | R02, R04, R05 |
 | Port skew at the core port registers     | at most 47 ps         | 34 ps                            | R03            |
 | Clock-pin slew at TT                     | at most 60 ps         | 99 ps at 18 pins (open)          | R03            |
 | Static IR drop per rail, worst bumps     | at most 3%            | 1.43% VDD, 1.19% VSS (estimate)  | R03            |
 | DRC, LVS, routing                        | clean                 | clean, 0 router violations       | R03            |
-| Starting utilization                     | 52%                   | 42.6% (first-cut outline, open)  | R02            |
-| Outline aspect ratio                     | at most 1.3:1         | core 137.43 x 178.74 um, 1.30:1  | R02            |
+| Starting utilization                     | 52%                   | 52.0%                            | R05 floorplan  |
+| Outline aspect ratio                     | at most 1.3:1         | core 129.924 x 168.750 um, 1.30:1 | R05 floorplan |
 | SLVT share of cells                      | at most 32%           | 3.5% after placement             | R02            |
 | Routing layers                           | signals M1 to M7      | M2 to M7 used, none above        | R03            |
 | Coverage, lines and branches             | at least 90%          | 99.8%, 99.7%                     | R03            |
@@ -61,7 +68,13 @@ estimates.
 - The scan shift check takes the expected chain order from the same netlist
   unless it is given a listing from an earlier run.
 - The scripted ECO on the routed database stopped with DRT-1231 (a pin with
-  no access point) and has not yet served.
+  no access point). It now also reroutes every net on a cell within 1 um of a
+  new or resized cell; that version has not yet been run.
+- On the 52% outline the north of the west strip (13 um between the input and
+  twiddle columns) fills to 92-99% after the clock tree (R05).
+  Legalization at global route needed a reach of up to 90 um there (the
+  default 27 um failed with DPL-0036 at placement densities 0.60 and 0.57),
+  and the moves cost 7% of wire length and a long incremental global route.
 
 ## Tools
 
@@ -82,9 +95,13 @@ through synthesis, floorplan and placement, runs `signoff run --early` on the
 placed database, and holds the placed design to the floorplan and scan
 targets (`checks/floorplan_check.tcl`, `checks/place_check.tcl`). `make help`
 lists the other targets. `make signoff` rebuilds the design to GDS and runs
-the whole sign-off and the project's own checks (scan shift through every
-chain, a four-state reset simulation, the floorplan check); it takes hours
-and runs outside CI.
+the whole sign-off and the project's own checks: the bump list against the
+floorplan (`bumps-check`), insertion delay, skew and clock-pin slew of each
+clock at SS, TT and FF in both modes (`clock-report`), scan shift through
+every chain, a four-state reset simulation, and the floorplan check on the
+routed database (starting utilization, outline, pin edges and layers, supply
+and routing layers, SLVT share). Every step runs even when one before it
+fails, and the target fails if any did. It takes hours and runs outside CI.
 
 ## Contents
 
