@@ -10,8 +10,9 @@ The RTL frozen at 9c6ba84 was taken through ``make signoff NUM_CORES=8`` in a
 clean clone of commit 026d3fc, with an empty HOME. The outline is the one that
 52% starting utilization gives at 1.3:1 with abutted macro columns (see the
 specification, section Physical plan). This record holds what the run had
-produced when it was written; the run was still in global routing then, so
-there is no routed layout, GDS or sign-off report of R05 yet.
+produced: the incremental global route after the repair at global route had
+run for an hour without ending when the run was stopped, so there is no
+routed layout, GDS or sign-off report of R05.
 
 Two earlier starts of the same target, at commits f4844ac and 718f1a8, stopped
 in global routing with DPL-0036 (detailed placement found no site for 18 and
@@ -23,7 +24,11 @@ along a strip (``flow/scripts/grt_layers.tcl``).
 
 A copy of the flow that kept the west strip at its first-cut 14 um and took
 the shortfall from the engine and east strips failed one stage earlier, in
-the clock-tree stage's legalization (DPL-0036). It was not committed.
+the clock-tree stage's legalization (DPL-0036). So did a copy that moved the
+AHB pins east (from set A to the centre of the north edge), on registers of
+u_ir1 and the ingress. Neither was committed. In a copy at density 0.66, hold
+buffers were 233 of the 1,445 um2 of cells in the west strip after the tree
+(16%).
 
 The figures of the run so far are given below.
 
@@ -42,9 +47,9 @@ Repair at global route            283 buffers for slew; setup WNS -88.9 ps,
                                   TNS -1,855 ps (slow corner, global-route
                                   parasitics); hold repair then moved cells
                                   by 7% of wire length in legalization
-Incremental global route          still running after 25 minutes, with
-                                  non-default rules taken off clock nets
-                                  (GRT-0273)
+Incremental global route          not ended after 60 minutes, with
+                                  non-default rules taken off 10 clock nets
+                                  (GRT-0273); the run was stopped there
 ================================= ==============================================
 
 The repair figures at global route come from a second copy of the same

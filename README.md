@@ -24,9 +24,11 @@ record; every miss stands in `signoff/pending`.
 The RTL of revision base is **frozen at commit 9c6ba84** (see the
 specification, section Physical plan, RTL freeze). The outline is now fixed
 at 52% starting utilization with abutted macro columns: core 129.924 x
-168.750 um (1.30:1), die 134.244 x 173.070 um (23,234 um2). Run R05 takes the
-frozen RTL through `make signoff` from a clean checkout on this outline; its
-record is `runs/r05_outline_52/record.rst`, which says how far it got. R03's
+168.750 um (1.30:1), die 134.244 x 173.070 um (23,234 um2). Run R05 took the
+frozen RTL through `make signoff` from a clean checkout on this outline as far
+as global routing, where the incremental route after repair had not ended
+after an hour; there is no routed layout on this outline yet
+(`runs/r05_outline_52/record.rst`). R03's
 figures below are from the first-cut outline and the RTL before freeze.
 Revision final is still to come.
 
