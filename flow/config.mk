@@ -116,3 +116,4 @@ export HOLD_SLACK_MARGIN        = 15
 # ============================================================================
 
 export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_SCRIPTS)/grt_layers.tcl
+export POST_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/grt_repair.tcl

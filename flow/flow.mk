@@ -55,7 +55,7 @@ CTS_INPUTS = $(STAMPS)/place \
     $(addprefix $(PROJECT_DIR)/flow/scripts/,cts_detach.tcl cts_repair.tcl)
 
 GRT_INPUTS = $(STAMPS)/cts \
-    $(PROJECT_DIR)/flow/scripts/grt_layers.tcl
+    $(addprefix $(PROJECT_DIR)/flow/scripts/,grt_layers.tcl grt_repair.tcl)
 
 ROUTE_INPUTS  = $(STAMPS)/grt
 FINISH_INPUTS = $(STAMPS)/route

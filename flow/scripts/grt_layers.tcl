@@ -25,3 +25,24 @@ if {[info commands ::stock_detailed_placement] eq ""} {
         uplevel 1 [list ::stock_detailed_placement {*}$args]
     }
 }
+
+# ============================================================================
+# Clock-net routing rules
+# ============================================================================
+
+# The tree builder gives each clock net a soft non-default rule (double
+# spacing). When a later incremental global route meets congestion, it drops
+# the rule one net at a time and restarts its overflow loop after each (GRT-0273):
+# in R05 the route after the hold repair had not ended after 60 minutes. The
+# clock nets route on M5 and above (MIN_CLK_ROUTING_LAYER) with the default
+# rule instead. R06, the same stage from R05's tree with the rule taken off
+# 150 nets, ended in about 10 minutes with no overflow.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && $rule ne ""} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "grt_layers: non-default rule taken off $ndr_nets nets"
