@@ -117,3 +117,7 @@ export HOLD_SLACK_MARGIN        = 15
 
 export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_SCRIPTS)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/grt_repair.tcl
+
+# The stage's own repair is replaced by grt_repair.tcl, which leaves hold to
+# the tree stage and the ECO (the hold buffers' legalization stretched nets)
+export SKIP_INCREMENTAL_REPAIR  = 1

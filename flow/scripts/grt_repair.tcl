@@ -1,23 +1,35 @@
 # ============================================================================
-# grt_repair.tcl  Slew repair after the global-route timing repair
+# grt_repair.tcl  Repair at global route, without hold buffers
 # ============================================================================
 
-# POST_GLOBAL_ROUTE_TCL. The stock stage repairs slew and capacitance before
-# its timing repair and not after. In R06 the hold buffers of that repair and
-# the legalization that placed them left 55 pins over the 320 ps slew limit
-# (worst 525 ps, GRT parasitics), on nets that the legalization had
-# stretched. One more round of repair_design on the routed estimate, a
-# legalization and an incremental global route of the changed nets mend them
-# before detailed routing.
+# POST_GLOBAL_ROUTE_TCL, with SKIP_INCREMENTAL_REPAIR = 1 in place of the
+# stock repair of this stage. In R06 the stock repair inserted 659 hold
+# buffers, whose legalization in the full north of the west strip moved cells
+# up to 40 um and left 55 pins over the 320 ps slew limit (worst 525 ps); a
+# further repair_design round there moved cells as far again and ended at
+# 780 ps. Here the stage repairs slew and capacitance, then setup, each with a
+# legalization and an incremental global route of the changed nets. Hold was
+# repaired after the tree with HOLD_SLACK_MARGIN to spare; what the routed
+# parasitics still show goes to the ECO stage on the routed database.
 
-puts "grt_repair: slew and capacitance repair after timing repair"
+puts "grt_repair: slew and capacitance"
 global_route -start_incremental
 repair_design_helper
 detailed_placement
 global_route -end_incremental \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 estimate_parasitics -global_routing
+
+puts "grt_repair: setup"
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+detailed_placement
+global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+estimate_parasitics -global_routing
+
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min
+report_tns
 write_guides $::env(RESULTS_DIR)/route.guide
