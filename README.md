@@ -23,7 +23,7 @@ record; every miss stands in `signoff/pending`.
 
 The RTL of revision base is **frozen at commit 9c6ba84** (see the
 specification, section Physical plan, RTL freeze). The outline is now fixed
-at 52% starting utilization with abutted macro columns: core 129.924 x
+at 52% starting utilization with re-stacked macro columns: core 129.924 x
 168.750 um (1.30:1), die 134.244 x 173.070 um (23,234 um2). Run R05 took the
 frozen RTL through `make signoff` from a clean checkout on this outline as far
 as global routing, where the incremental route after repair had not ended
