@@ -13,7 +13,7 @@ MODELS     := $(sort $(wildcard tb/models/*.sv))
 BENCH      := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))" 2>/dev/null)
 BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('design.json'))['bench']['plusargs']))" 2>/dev/null)
 
-.PHONY: signoff bumps-check clock-report scan-check four-state-check help test ci cases cases-check model-check bench lint design-check early signoff-function clean-bench
+.PHONY: signoff signoff-eco bumps-check clock-report scan-check four-state-check help test ci cases cases-check model-check bench lint design-check early signoff-function clean-bench
 
 help:
 	@echo "make test         what CI runs: lock, design, bench, cases, flow to placement, early sign-off, floorplan check"
@@ -21,6 +21,7 @@ help:
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make synth | floorplan | place    flow stages (build/flow)"
 	@echo "make signoff      full rebuild and sign-off (hours)"
+	@echo "make signoff-eco  ECO on the routed database after make signoff, and its sign-off"
 
 # ============================================================================
 # Model and cases
@@ -114,18 +115,26 @@ bumps-check: | $(RESULTS)/2_floorplan.odb
 CLOCK_CASES := SS.func TT.func FF.func SS.shift TT.shift FF.shift
 
 clock-report:
-	@mkdir -p $(OWN)/clocks; status=0; \
+	@mkdir -p $(OWN)/clocks; status=0; pids=""; \
 	for case in $(CLOCK_CASES); do \
 	    corner=$${case%.*}; mode=$${case#*.}; \
 	    CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
 	    CLOCK_CORNER=$$corner SIGNOFF_MODE=$$mode CLOCK_REPORT=$(OWN)/clocks/$$case.txt PROJECT_DIR=$(CURDIR) \
-	    openroad -no_init -exit flow/scripts/clock_report.tcl > $(OWN)/clocks/$$case.log 2>&1 & \
+	    CLOCK_OVER=$(OWN)/clocks/$$case.over.txt \
+	    openroad -no_init -exit flow/scripts/clock_report.tcl > $(OWN)/clocks/$$case.log 2>&1 & pids="$$pids $$!"; \
 	done; \
-	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
 	for case in $(CLOCK_CASES); do \
 	    test -s $(OWN)/clocks/$$case.txt || { echo "clock-report: no report for $$case ($(OWN)/clocks/$$case.log)"; status=1; continue; }; \
 	    cat $(OWN)/clocks/$$case.txt; \
 	done; exit $$status
+
+# The scripted ECO on the routed database (flow stage eco, from sign-off's
+# parasitics of the base layout in $(SIGNOFF_OUT)), then the whole sign-off
+# of its result in a folder of its own
+signoff-eco: eco
+	signoff run $(SIGNOFF) -D results=build/flow/results/asap7/seimas_fdc/eco -j $(NUM_CORES) \
+	    --out $(BUILD)/signoff/seimas_fdc_eco
 
 signoff-function:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function

@@ -6,11 +6,15 @@ include  = ["signoff/seimas_fdc.limits.toml", "signoff/seimas_fdc_bumps.toml"]
 design   = "design.json"
 patience = 4
 
+# The layout's results, and the synthesized netlist that it must equal. An
+# ECO variant (make signoff-eco) has a results folder of its own and keeps
+# the base netlist.
 [vars]
 results = "build/flow/results/asap7/seimas_fdc/base"
+netlist = "build/flow/results/asap7/seimas_fdc/base"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$netlist/1_2_yosys.v"
 odb   = "$results/6_final.odb"
 gds   = "$results/6_final.gds"
 

@@ -10,6 +10,8 @@
 #   SIGNOFF_MODE   func or shift (read by the SDC)
 #   CLOCK_REPORT   file to write
 #   CLOCK_SLEW_PS  slew to count pins above (the limit at typical is 60 ps)
+#   CLOCK_OVER     optional file: each pin above that slew, with its slew,
+#                  its net and the net's driver
 # Latency is the rising-edge arrival at each register, gate and SRAM clock
 # pin (the late arrival, as setup sees it, and the early one, as hold sees
 # it); skew is the spread of the late arrivals. Slew is taken at every pin of
@@ -87,6 +89,16 @@ puts $out "# clock_report.tcl: $corner, mode $::env(SIGNOFF_MODE), [file tail $:
 puts $out [format "%-8s %6s %8s %8s %8s %8s %8s %10s %6s %10s %6s" clock sinks "min_ps" "mean_ps" "max_ps" "skew_ps" \
     "early_ps" "sink_slew" "over" "tree_slew" "over"]
 set worst_lines {}
+set over_lines {}
+proc over_line {clock pin slew} {
+    set net [get_nets -quiet -of_objects $pin]
+    set driver ""
+    if {$net ne ""} {
+        set driver [get_full_name [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]]
+    }
+    return [format "%-8s %8.1f %s net %s driver %s" $clock $slew [get_full_name $pin] \
+        [expr {$net ne "" ? [get_full_name $net] : "-"}] $driver]
+}
 foreach {clock port} {core_clk core_clk fab_clk fab_clk} {
     lassign [clock_network $port] sinks tree
     if {[llength $sinks] == 0} {
@@ -108,6 +120,7 @@ foreach {clock port} {core_clk core_clk fab_clk fab_clk} {
         set slew [get_property $pin slew_max_rise]
         if {$slew > $slew_limit} {
             incr sinks_over
+            lappend over_lines [over_line $clock $pin $slew]
         }
         if {$slew > $worst_sink} {
             set worst_sink $slew
@@ -121,6 +134,7 @@ foreach {clock port} {core_clk core_clk fab_clk fab_clk} {
         set slew [get_property $pin slew_max_rise]
         if {$slew > $slew_limit} {
             incr tree_over
+            lappend over_lines [over_line $clock $pin $slew]
         }
         if {$slew > $worst_tree} {
             set worst_tree $slew
@@ -144,3 +158,11 @@ foreach line $worst_lines {
     puts $out $line
 }
 close $out
+if {[info exists ::env(CLOCK_OVER)] && $::env(CLOCK_OVER) ne ""} {
+    set over [open $::env(CLOCK_OVER) w]
+    puts $over "# clock_report.tcl: $corner, mode $::env(SIGNOFF_MODE): clock pins above $slew_limit ps (late rising slew, ps)"
+    foreach line $over_lines {
+        puts $over $line
+    }
+    close $over
+}

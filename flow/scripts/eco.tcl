@@ -38,8 +38,10 @@ proc net_shape {net} {
     return [lsort $pins]
 }
 set masters [dict create]
+set locations [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set locations [$inst getName] [$inst getLocation]
 }
 set before [dict create]
 foreach net [$block getNets] {
@@ -58,56 +60,111 @@ global_route -start_incremental
 repair_design_helper
 
 # ============================================================================
-# Far clock sinks
+# Clock pins over the slew limit
 # ============================================================================
 
-# The tree builder left a few flip-flops far from the leaf buffer of their
-# cluster, and their clock pins broke the 60 ps slew limit at TT. Each group
-# of such sinks on a net gets a clock buffer of its own at its centre.
-set reach [ord::microns_to_dbu 40.0]
-set far [dict create]
-foreach inst [$block getInsts] {
-    set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
-        continue
-    }
-    set net [$clock getNet]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lassign [[$iterm getInst] getLocation] driver_x driver_y
-            lassign [$inst getLocation] x y
-            if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
-                dict lappend far [$net getName] $inst
+# Sign-off limits the slew at every register and SRAM clock pin to 60 ps at
+# TT. Where the tree's legalization put a leaf buffer far
+# from its sinks (R07: a leaf of the twiddle loader's write-data gate 30 um
+# east of its 15 flip-flops, across set A), those sinks saw 99 ps. Every sink
+# pin of the clock network whose slew at the slow corner, from sign-off's
+# extraction, is above ECO_CLOCK_SLEW_PS (default 58 ps; TT slews ran 4% below
+# SS in R07) is grouped with the others of its net within 15 um, and each
+# group gets a BUFx12 of its own at its centre. The tree cells' own pins are
+# no sinks and are left as they are.
+set clock_slew_ps [expr {[info exists ::env(ECO_CLOCK_SLEW_PS)] ? $::env(ECO_CLOCK_SLEW_PS) : 58.0}]
+proc eco_clock_nets {port} {
+    set nets [list [get_nets $port]]
+    set seen {}
+    set found {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set name [get_full_name $net]
+        if {$name in $seen} {
+            continue
+        }
+        lappend seen $name
+        lappend found $net
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set master [get_property [get_cells -of_objects $pin] ref_name]
+            if {[regexp {^(BUF|INV|CKINV|ICG)} $master] && [get_property $pin lib_pin_name] in {A CLK}} {
+                foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+                    set next [get_nets -quiet -of_objects $output]
+                    if {$next ne "" && $next ne "NULL"} {
+                        lappend nets $next
+                    }
+                }
             }
         }
     }
+    return $found
 }
 set index 0
-dict for {net_name insts} $far {
-    set pins {}
-    set sum_x 0
-    set sum_y 0
-    foreach inst $insts {
-        lappend pins {*}[get_pins "[$inst getName]/CLK"]
-        lassign [$inst getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
+set span [ord::microns_to_dbu 15.0]
+foreach port {core_clk fab_clk} {
+    foreach net [eco_clock_nets $port] {
+        set slow {}
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set master [get_property [get_cells -of_objects $pin] ref_name]
+            if {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+                continue
+            }
+            if {[get_property $pin slew_max_rise] > $clock_slew_ps} {
+                lappend slow $pin
+            }
+        }
+        # Greedy groups: each pin joins the first group whose first pin is
+        # within 15 um in x and y
+        set groups {}
+        foreach pin $slow {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            lassign [$inst getLocation] x y
+            set placed 0
+            for {set g 0} {$g < [llength $groups]} {incr g} {
+                lassign [lindex $groups $g] gx gy members
+                if {abs($x - $gx) <= $span && abs($y - $gy) <= $span} {
+                    lset groups $g [list $gx $gy [concat $members [list [list $pin $x $y]]]]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                lappend groups [list $x $y [list [list $pin $x $y]]]
+            }
+        }
+        foreach group $groups {
+            set members [lindex $group 2]
+            set pins {}
+            set sum_x 0
+            set sum_y 0
+            foreach member $members {
+                lassign $member pin x y
+                lappend pins $pin
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set count [llength $members]
+            set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+            insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location $location \
+                -buffer_name eco_clkbuf_$index -net_name eco_clknet_$index
+            puts "ECO: $count clock pins of [get_full_name $net] above $clock_slew_ps ps on eco_clkbuf_$index"
+            incr index
+        }
     }
-    set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $insts]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $insts]}]]]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location $location \
-        -buffer_name eco_clkbuf_$index -net_name eco_clknet_$index
-    puts "ECO: [llength $insts] far sinks of $net_name on eco_clkbuf_$index"
-    incr index
 }
+puts "ECO: $index clock buffers for slow clock pins"
 
 # ============================================================================
 # Timing
 # ============================================================================
 
-# A small hold margin keeps the patch small. Sign-off read at least 4 ps of
-# hold slack before the patch.
+# Small margins keep the patch small. R07 missed hold at 55 endpoints by up
+# to 23 ps at FF (SRAM write-data pins first) and at 7 endpoints by up to
+# 5 ps at TT, a corner that this session does not load; the hold margin of
+# 8 ps at FF is to cover those.
 repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 8 -verbose
 
 # Only new and resized cells move in legalization
 set held {}
@@ -120,7 +177,18 @@ foreach inst [$block getInsts] {
         dict set held_names $name 1
     }
 }
-detailed_placement
+# Where the held cells leave no site within reach (R07: the west strip, for
+# 5 of 340 new cells, DPL-0036), the legalization runs again with every cell
+# free to move; the nets of the cells that it moves are routed again below.
+if {[catch {detailed_placement} message]} {
+    puts "ECO: legalization with held cells failed ($message); every cell may move"
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    set held {}
+    set held_names [dict create]
+    detailed_placement -max_displacement {60 90}
+}
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
@@ -150,13 +218,15 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
 }
+# New, resized and moved cells
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $held_names $name]} {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_WELLTAP}} {
         continue
     }
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_WELLTAP}} {
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [dict get $locations $name] eq [$inst getLocation]} {
         continue
     }
     lappend touched $inst
