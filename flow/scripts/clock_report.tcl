@@ -109,14 +109,23 @@ foreach {clock port} {core_clk core_clk fab_clk fab_clk} {
     set worst_sink 0.0
     set sinks_over 0
     set worst_sink_pin ""
+    set untimed 0
     foreach pin $sinks {
         set arrival [get_property $pin arrival_max_rise]
         set first   [get_property $pin arrival_min_rise]
         if {$arrival eq "" || $first eq ""} {
             error "clock_report.tcl: no arrival at [get_full_name $pin]"
         }
-        lappend late $arrival
-        lappend early $first
+        # In shift mode OpenSTA passes no rising edge through a clock gate
+        # whose test enable the mode holds at 1; such sinks have no arrival
+        # and are counted apart (their slew is still taken)
+        if {[string is double -strict $arrival] && [string is double -strict $first]
+            && abs($arrival) < 1e6 && abs($first) < 1e6} {
+            lappend late $arrival
+            lappend early $first
+        } else {
+            incr untimed
+        }
         set slew [get_property $pin slew_max_rise]
         if {$slew > $slew_limit} {
             incr sinks_over
@@ -141,6 +150,9 @@ foreach {clock port} {core_clk core_clk fab_clk fab_clk} {
             set worst_tree_pin [get_full_name $pin]
         }
     }
+    if {[llength $late] == 0} {
+        error "clock_report.tcl: no sink of $clock has an arrival"
+    }
     set late  [lsort -real $late]
     set early [lsort -real $early]
     set sum 0.0
@@ -152,6 +164,9 @@ foreach {clock port} {core_clk core_clk fab_clk fab_clk} {
     puts $out [format "%-8s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %10.1f %6d %10.1f %6d" $clock [llength $sinks] \
         [lindex $late 0] $mean [lindex $late end] $skew [lindex $early 0] $worst_sink $sinks_over $worst_tree $tree_over]
     lappend worst_lines "# $clock: worst sink slew at $worst_sink_pin, worst tree slew at $worst_tree_pin"
+    if {$untimed > 0} {
+        lappend worst_lines "# $clock: $untimed sinks without a rising arrival in this mode, left out of the latency and skew"
+    }
 }
 lappend worst_lines "# over: pins above $slew_limit ps; slew is the late rising slew"
 foreach line $worst_lines {
