@@ -61,7 +61,7 @@ The findings are given below.
    * - DR-7
      - The first floorplan put three macros in one column taller than the core and left no room for the engine.
      - high
-     - Eight columns and strips with a width sum of 134.88 um at the first cut. At RTL freeze the columns were re-stacked with macros one M4 pitch apart (168.1 um tall, no band above them), and the width sum is 129.92 um at 52% starting utilization.
+     - Eight columns and strips with a width sum of 134.88 um at the first cut. At RTL freeze the columns were re-stacked with abutting macros (168 um tall, no band above them), and the width sum is 129.92 um at 52% starting utilization.
      - the placement run and its picture, and the floorplan check in CI (utilization, outline, pin edges)
    * - DR-8
      - One source point per bump underestimated the static IR drop (about 3.4% at 2 W/mm2).

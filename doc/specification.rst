@@ -555,8 +555,8 @@ review finding or a failing test, given in its commit message.
 Floorplan
 ---------
 
-The floorplan follows the data flow from west to east. Every full macro
-column is 168.1 um tall, and every pin edge faces a strip of logic.
+The floorplan follows the data flow from west to east. Every macro column is
+168 um tall, and every pin edge faces a strip of logic.
 
 The columns and strips are given below from west to east, with the first-cut
 widths and the widths at RTL freeze.
@@ -575,14 +575,18 @@ East strip          egress, output registers, room for the rotator   14.00      
 Total                                                                134.88          129.92
 =================== ================================================ =============== ============
 
-The macros of a column are stacked from the south core edge, one M4 pitch
-(0.048 um) apart. Their heights (42 um and 84 um) are whole multiples of the
-M4 pitch, so every macro pin lands on an M4 track. The gap keeps the wire on
-a macro's lowest pin, 0.048 um above its edge, at the wide-metal spacing of
-M4 (0.072 um) from the obstruction of the macro below; abutted macros left one
-spacing violation at each joint (run R07). A column of four 42 um banks stands
-168.144 um, one of two 84 um macros 168.048 um; the output column (84 um and
-42 um) stands 126.048 um, with logic above it.
+The macros of a column abut, stacked from the south core edge. Their heights
+(42 um and 84 um) are whole multiples of the M4 pitch, so every macro pin lands
+on an M4 track, and the outermost M4 supply stripes of two abutting macros stay
+0.048 um apart. A column of two 84 um macros or four 42 um banks stands
+168 um; the output column (84 um and 42 um) stands 126 um, with logic above it.
+At each joint the wire on the upper macro's lowest pin (0.048 um above its
+edge) lies closer than M4's wide-metal spacing (0.072 um) to the obstruction
+of the macro below: run R07 has one spacing violation at each of the 9 joints.
+Macros one M4 pitch apart remove them, but with that change the tree stage's
+legalization failed in the full north of the west strip (R08), and with a
+longer legalization reach the incremental global route did not end (R09), so
+the gap waits for more room in that strip.
 The west pins are placed on M6 over the input column and land in the west
 strip. The AHB slave and the synchronizers sit at the north end of the west
 strip and the engine strip, under their pins on the north edge.

@@ -17,10 +17,9 @@ set ::column_widths {
     east     14.0
 }
 set ::logic_strips {west engine east}
-# Macros in a column stand one M4 pitch apart (see macro_place.tcl): four
-# banks of 42 um stand 168.144 um, two macros of 84 um 168.048 um. The west
-# and east pins spread over the lowest 168 um of the input column.
-set ::column_height 168.144
+# Macros in a column abut (see macro_place.tcl): four banks of 42 um and two
+# macros of 84 um both stand 168 um
+set ::column_height 168.0
 set ::input_column_height 168.0
 
 proc column_width_sum {} {

@@ -225,12 +225,7 @@ unset_dont_use $delay_cells
 repair_timing_helper -hold -max_buffer_percent 40
 set_dont_use $delay_cells
 
-# The hold buffers fill the north of the west strip (R05: 92-99% of its
-# bins after this step). Within the default reach of 27 um the legalization
-# found no site for 12 cells there once the macro columns stood one M4 pitch
-# apart (R08, DPL-0036); like the global-route stage, it may move a cell up
-# to 90 um along the strip and 60 um across it.
-detailed_placement -max_displacement {60 90}
+detailed_placement
 check_placement -verbose
 global_connect
 

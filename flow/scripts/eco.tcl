@@ -209,7 +209,6 @@ foreach net [$block getNets] {
     }
 }
 set bin [ord::microns_to_dbu 5.0]
-set reach [ord::microns_to_dbu 1.0]
 set bins [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -231,33 +230,42 @@ foreach inst [$block getInsts] {
     }
     lappend touched $inst
 }
-set neighbour_nets {}
-foreach inst $touched {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y0 [expr {[$box yMin] - $reach}]
-    set y1 [expr {[$box yMax] + $reach}]
-    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
-        for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
-            if {![dict exists $bins "$bx,$by"]} {
-                continue
-            }
-            foreach other [dict get $bins "$bx,$by"] {
-                set area [$other getBBox]
-                if {[$area xMax] < $x0 || [$area xMin] > $x1 || [$area yMax] < $y0 || [$area yMin] > $y1} {
+# Signal nets on the given cells and on every cell within reach (um) of them
+proc nets_near {insts reach_um} {
+    upvar #0 bins bins bin bin
+    set reach [ord::microns_to_dbu $reach_um]
+    set found {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $reach}]
+        set x1 [expr {[$box xMax] + $reach}]
+        set y0 [expr {[$box yMin] - $reach}]
+        set y1 [expr {[$box yMax] + $reach}]
+        for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+                if {![dict exists $bins "$bx,$by"]} {
                     continue
                 }
-                foreach iterm [$other getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial]} {
-                        lappend neighbour_nets $net
+                foreach other [dict get $bins "$bx,$by"] {
+                    set area [$other getBBox]
+                    if {[$area xMax] < $x0 || [$area xMin] > $x1 || [$area yMax] < $y0 || [$area yMin] > $y1} {
+                        continue
+                    }
+                    foreach iterm [$other getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && ![$net isSpecial]} {
+                            lappend found $net
+                        }
                     }
                 }
             }
         }
     }
+    return [lsort -unique $found]
 }
+# R07's ECO stopped with DRT-1231 on a flip-flop's SE pin with the
+# neighbours' nets taken within 1 um; the reach is now 3 um
+set neighbour_nets [nets_near $touched 3.0]
 set rerouted 0
 foreach net [lsort -unique [concat $changed_nets $neighbour_nets]] {
     if {[$net getWire] ne "NULL"} {
@@ -273,10 +281,51 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # Detailed route, fill and supplies
 # ============================================================================
 
-detailed_route \
-    -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
+# A pin left without an access point (DRT-1231) stops the router. The pins
+# that it names in this session's log get the wires of the nets on their
+# cells and within 3 um destroyed, and the route runs again, at most three
+# more times.
+proc eco_route {} {
+    detailed_route \
+        -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+}
+proc pins_without_access {} {
+    set pins {}
+    foreach log [glob -nocomplain [file join $::env(LOG_DIR) 6_0_eco*.log]] {
+        set handle [open $log]
+        foreach line [split [read $handle] "\n"] {
+            if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+                lappend pins $pin
+            }
+        }
+        close $handle
+    }
+    return [lsort -unique $pins]
+}
+set round 0
+while {[catch {eco_route} message]} {
+    incr round
+    set pins [pins_without_access]
+    if {$round > 3 || [llength $pins] == 0} {
+        error "eco.tcl: detailed route failed after $round rounds: $message"
+    }
+    set insts {}
+    foreach pin $pins {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst ne "NULL"} {
+            lappend insts $inst
+        }
+    }
+    set nets [nets_near $insts 3.0]
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "ECO: route round $round stopped on [llength $pins] pins without access; [llength $nets] nets destroyed"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -12,15 +12,11 @@ set plan [column_plan $core_x [ord::dbu_to_microns [$core dx]]]
 set site_width 0.054
 
 # The south core edge lies on the 2.16 um grid common to placement rows
-# (0.27 um) and M4 tracks (0.048 um). The macros of a column stand one M4
-# pitch apart: their heights (42 and 84 um) are whole multiples of the pitch,
-# so every macro pin lands on a track. The lowest pin of a macro (rd_out[0])
-# lies 0.048 um above its south edge, and a wire on it must keep the wide-metal
-# spacing of M4 (0.072 um) from the M4 obstruction of the macro below. With
-# the macros abutted, R07's detailed route left one spacing violation at each
-# of the 9 joints; the gap of one pitch gives 0.096 um.
+# (0.27 um) and M4 tracks (0.048 um). The macros of a column abut: their
+# heights (42 and 84 um) are whole multiples of the M4 pitch, so every macro
+# pin lands on a track. Their outermost M4 supply stripes keep 0.048 um apart
+# across the joint.
 set m4_pitch 0.048
-set macro_gap $m4_pitch
 
 # Macros by the name of their wrapper instance
 set macros [dict create]
@@ -74,7 +70,7 @@ foreach {column x orientation wrappers} $columns {
         if {abs($height / $m4_pitch - round($height / $m4_pitch)) > 1e-6} {
             error "macro_place.tcl: [$inst getName] is $height um tall, off the M4 pitch"
         }
-        set y [expr {$y + $height + $macro_gap}]
+        set y [expr {$y + $height}]
         dict unset macros $wrapper
     }
 }
