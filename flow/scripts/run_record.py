@@ -93,10 +93,10 @@ for case in ("SS.func", "TT.func", "FF.func", "SS.shift", "TT.shift", "FF.shift"
     clocks.append(read(os.path.join(work, "build/own-checks/clocks", case + ".txt")))
 write("clocks.txt", "make clock-report on the routed layout (build/own-checks/clocks)", "\n".join(clocks))
 
-# Pictures: the flow's congestion map and the layout from the GDS
-subprocess.run(["convert", os.path.join(reports, "final_congestion.webp.png"), "-resize", "500x", "-colors", "64",
-                os.path.join(record, "congestion.png")], check=True)
-subprocess.run(["klayout", "-zz", "-r", os.path.join(os.path.dirname(__file__), "layout_picture.py"),
-                "-rd", "layout=" + os.path.join(results, "6_final.gds"),
-                "-rd", "output=" + os.path.join(record, "layout.png"), "-rd", "width=600"], check=True)
+# Pictures: the flow's routing view and congestion map of the final layout
+for source, name in (("final_routing.webp.png", "layout.png"), ("final_congestion.webp.png", "congestion.png")):
+    path = os.path.join(reports, source)
+    if not os.path.isfile(path):
+        fail("no picture " + path)
+    subprocess.run(["convert", path, "-resize", "500x", "-colors", "128", os.path.join(record, name)], check=True)
 print("run_record.py: wrote", record)

@@ -9,49 +9,52 @@ the first 64 samples of each block against the previous block's tail. The
 slice is implemented flat as `seimas_fdc` in ASAP7 at 1.0625 GHz with 14 SRAM
 macros.
 
-<img src="runs/r03_first_full_pass/layout.png" width="300" alt="Routed layout of revision base">
+<img src="runs/r07_first_signoff_52/layout.png" width="300" alt="Routed layout of revision base">
 
-*Revision base routed (run R03), first-cut outline of 141.75 x 183.06 um; the frozen outline is 134.244 x 173.070 um (R05, `runs/r05_outline_52/placement.png`).*
+*Revision base routed on the 52% outline (run R07): die 134.244 x 173.070 um, core 129.924 x 168.750 um.*
 
 ## Status
 
-Revision base has been routed to GDS and run through the whole sign-off once
-(run R03, RTL c1eb03a, flow 8433bac, first-cut outline). It is **not signed
-off**: that run ended SIGNOFF FAIL on setup slack (-7.6 ps at one endpoint),
-clock-pin slew at TT, pin slew at three clock-gate pins, and the missing
-record; every miss stands in `signoff/pending`.
-
 The RTL of revision base is **frozen at commit 9c6ba84** (see the
-specification, section Physical plan, RTL freeze). The outline is now fixed
-at 52% starting utilization with re-stacked macro columns: core 129.924 x
-168.750 um (1.30:1), die 134.244 x 173.070 um (23,234 um2). Run R05 took the
-frozen RTL through `make signoff` from a clean checkout on this outline as far
-as global routing, where the incremental route after repair had not ended
-after an hour; there is no routed layout on this outline yet
-(`runs/r05_outline_52/record.rst`). R03's
-figures below are from the first-cut outline and the RTL before freeze.
-Revision final is still to come.
+specification, section Physical plan, RTL freeze). The outline is fixed at
+52% starting utilization with re-stacked macro columns: core 129.924 x
+168.750 um (1.30:1), die 134.244 x 173.070 um (23,234 um2).
+
+Revision base has been rebuilt by `make signoff` from a clean checkout (run
+R07, commit 106fba6, empty HOME, 102 minutes at 8 threads) to GDS and through
+the whole sign-off and the project's own checks. It is **not signed off**:
+the run ended SIGNOFF FAIL with 23 checks passing. The misses, each in
+`signoff/pending` with its figure, are setup (-13.4 ps at 5 endpoints, SS),
+hold (-23.0 ps at 55 endpoints at FF, -5.3 ps at 7 at TT), clock-pin slew at
+TT (99.4 ps at 28 pins), pin slew (347 ps at 2 pins), 9 M4 spacing
+violations at the joints of abutted macros, and the missing record
+(`runs/r07_first_signoff_52/record.rst`). The ECO stage (`make signoff-eco`)
+is meant to repair the timing and clock-pin misses on the routed database;
+it has not yet run to its end (see Known weaknesses). Revision final is
+still to come.
 
 The targets and the measured results are given below.
 
 | Target                                   | Limit                 | Measured                         | Run            |
 |------------------------------------------|-----------------------|----------------------------------|----------------|
 | Block period (`bench_block_cycles`)      | at most 4,608 cycles  | 4,407 cycles                     | bench workload |
-| Cells, revision base                     | about 46,000          | 42,940 synthesized, 50,427 placed | R03           |
-| Setup at SS, func, routed                | met                   | -7.6 ps, 1 endpoint (open)       | R03            |
-| Hold at FF, func, routed                 | met                   | +4.3 ps                          | R03            |
+| Cells, revision base                     | about 46,000          | 42,275 synthesized, 49,018 placed | R07           |
+| Setup at SS, func, routed                | met                   | -13.4 ps, 5 endpoints (open)     | R07            |
+| Hold at FF and TT, func, routed          | met                   | -23.0 ps at FF, -5.3 ps at TT (open) | R07        |
 | Setup at SS after placement              | WNS at least -47 ps   | -15.1 ps; +108.5 ps; +84.0 ps on the 52% outline | R02, R04, R05 |
-| Port skew at the core port registers     | at most 47 ps         | 34 ps                            | R03            |
-| Clock-pin slew at TT                     | at most 60 ps         | 99 ps at 18 pins (open)          | R03            |
-| Static IR drop per rail, worst bumps     | at most 3%            | 1.43% VDD, 1.19% VSS (estimate)  | R03            |
-| DRC, LVS, routing                        | clean                 | clean, 0 router violations       | R03            |
-| Starting utilization                     | 52%                   | 52.0%                            | R05 floorplan  |
-| Outline aspect ratio                     | at most 1.3:1         | core 129.924 x 168.750 um, 1.30:1 | R05 floorplan |
-| SLVT share of cells                      | at most 32%           | 3.5% after placement             | R02            |
-| Routing layers                           | signals M1 to M7      | M2 to M7 used, none above        | R03            |
-| Coverage, lines and branches             | at least 90%          | 99.8%, 99.7%                     | R03            |
-| Mutants caught, all and control          | 26 of 30, 14 of 20    | 28 of 30, 20 of 20               | R03            |
-| Power, workload                          | \-                    | 100.6 mW (estimate)              | R03            |
+| Scan shift, every chain, final netlist   | pass                  | 8 chains pass                    | R07            |
+| Four-state reset simulation              | no unknown control output | 0 unknown values             | R07            |
+| Port skew at the core port registers     | at most 47 ps         | 45.2 ps                          | R07            |
+| Clock-pin slew at TT                     | at most 60 ps         | 99.4 ps at 28 pins (open)        | R07            |
+| Static IR drop per rail, worst bumps     | at most 3%            | 2.14% VDD, 1.68% VSS (estimate)  | R07            |
+| DRC, LVS, routing                        | clean                 | DRC and LVS clean; 9 M4 spacing violations at macro joints (open) | R07 |
+| Starting utilization                     | 52%                   | 52.0%                            | R07 floorplan check |
+| Outline aspect ratio                     | at most 1.3:1         | core 129.924 x 168.750 um, 1.299:1 | R07 floorplan check |
+| SLVT share of cells                      | at most 32%           | 4.4% (2,160 of 49,018)           | R07 floorplan check |
+| Routing layers                           | signals M1 to M7      | M2 to M7 used, none above        | R07            |
+| Coverage, lines and branches             | at least 90%          | 99.8%, 99.7%                     | R07            |
+| Mutants caught, all and control          | 26 of 30, 14 of 20    | 28 of 30, 20 of 20               | R07            |
+| Power, workload                          | \-                    | 100.4 mW (estimate)              | R07            |
 | Output SNR, model, noise at -12 dBFS     | \-                    | 59.5 dB                          | model check    |
 
 Figures through the SRAM macros (timing, power, IR drop) rest on their
@@ -69,14 +72,27 @@ estimates.
   flip-flops (`signoff/pending`).
 - The scan shift check takes the expected chain order from the same netlist
   unless it is given a listing from an earlier run.
-- The scripted ECO on the routed database stopped with DRT-1231 (a pin with
-  no access point). It now also reroutes every net on a cell within 1 um of a
-  new or resized cell; that version has not yet been run.
-- On the 52% outline the north of the west strip (13 um between the input and
-  twiddle columns) fills to 92-99% after the clock tree (R05).
-  Legalization at global route needed a reach of up to 90 um there (the
-  default 27 um failed with DPL-0036 at placement densities 0.60 and 0.57),
-  and the moves cost 7% of wire length and a long incremental global route.
+- The scripted ECO (`flow/scripts/eco.tcl`, `make signoff-eco`) has not run
+  to its end. On R07 it inserted 23 clock buffers for slow clock pins and
+  290 hold buffers and fixed setup in its own view (+5.2 ps), but the
+  legalization with the unchanged cells held found no site for 3 cells in
+  the west strip, and the detailed route then stopped with DRT-1231 on a pin
+  that no change touched. The script now legalizes with every cell free when
+  the held one fails, reroutes every net within 3 um of a changed cell, and
+  retries the route on the pins that the router names.
+- The north of the west strip (13 um between the input and twiddle columns)
+  fills to 92-99% after the clock tree (R05), 16% of it hold buffers of the
+  SRAM inputs and scan paths. That is the cause of the clock-pin slew misses
+  (leaf buffers legalized away from their sinks) and why the flow cannot yet
+  stack the macros one M4 pitch apart, which would remove the 9 spacing
+  violations: with that shift the tree stage's legalization failed (R08),
+  and with a longer reach the incremental global route did not end (R09).
+- The global-route stage repairs slew and setup but no hold (R06c); hold
+  that routing loses is left to the ECO stage.
+- In shift mode OpenSTA passes no rising edge through a clock gate whose
+  test enable is held at 1, so `clock-report` leaves those sinks (6,138 of
+  6,674 on core_clk) out of shift-mode latency and skew and counts them;
+  sign-off times them.
 
 ## Tools
 
@@ -104,6 +120,8 @@ every chain, a four-state reset simulation, and the floorplan check on the
 routed database (starting utilization, outline, pin edges and layers, supply
 and routing layers, SLVT share). Every step runs even when one before it
 fails, and the target fails if any did. It takes hours and runs outside CI.
+After it, `make signoff-eco` runs the ECO stage on the routed database with
+sign-off's parasitics and signs off the result (`build/signoff/seimas_fdc_eco`).
 
 ## Contents
 
