@@ -10,7 +10,8 @@ Each run that decided something has a record in this folder. R05 to R09
 are the frozen RTL on the 52% outline. R05's and R06c's global-route figures
 are the flow's own, at the slow corner (setup) and both corners (hold) with
 global-route parasitics. R07 is the first complete sign-off on that outline;
-its DRC column counts the router's violations. R08 and R09 stopped before
+its DRC column counts the router's violations. R07e is one ECO round on
+R07's routed database (``runs/r07e_eco/record.rst``). R08 and R09 stopped before
 routing (``runs/r08_r09_macro_gap/record.rst``). Timing is at
 SS for setup and FF for hold, in ps. Area is the placed standard-cell area. R01 and R04 are
 synthesis and placement studies of the RTL, the others runs of the flow on the
@@ -28,6 +29,7 @@ R04    base       placement   +108.5    0         \-        \-         \-      \
 R05    base       global rt.  -88.9     -1,855    \-        0 (first)  \-      6,524 (placed)
 R06c   base       global rt.  +5.7      0         -17.6     0          \-      \-
 R07    base       sign-off    -13.4     -24.1     -23.0     0          9       7,304
+R07e   base       sign-off    -2.9      -2.9      -67.1     \-         9       7,331
 R08    base       tree        stopped   \-        \-        \-         \-      \-
 R09    base       global rt.  stopped   \-        \-        \-         \-      \-
 ====== ========== =========== ========= ========= ========= ========== ======= =============

@@ -284,7 +284,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # A pin left without an access point (DRT-1231) stops the router. The pins
 # that it names in this session's log get the wires of the nets on their
 # cells and within 3 um destroyed, and the route runs again, at most three
-# more times.
+# more times. R07e's route needed no retry, so this path has not run yet.
 proc eco_route {} {
     detailed_route \
         -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \

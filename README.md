@@ -30,7 +30,8 @@ TT (99.4 ps at 28 pins), pin slew (347 ps at 2 pins), 9 M4 spacing
 violations at the joints of abutted macros, and the missing record
 (`runs/r07_first_signoff_52/record.rst`). The ECO stage (`make signoff-eco`)
 is meant to repair the timing and clock-pin misses on the routed database;
-it has not yet run to its end (see Known weaknesses). Revision final is
+its first complete round (R07e) traded them for worse hold and port skew
+(see Known weaknesses). Revision final is
 still to come.
 
 The targets and the measured results are given below.
@@ -72,14 +73,13 @@ estimates.
   flip-flops (`signoff/pending`).
 - The scan shift check takes the expected chain order from the same netlist
   unless it is given a listing from an earlier run.
-- The scripted ECO (`flow/scripts/eco.tcl`, `make signoff-eco`) has not run
-  to its end. On R07 it inserted 23 clock buffers for slow clock pins and
-  290 hold buffers and fixed setup in its own view (+5.2 ps), but the
-  legalization with the unchanged cells held found no site for 3 cells in
-  the west strip, and the detailed route then stopped with DRT-1231 on a pin
-  that no change touched. The script now legalizes with every cell free when
-  the held one fails, reroutes every net within 3 um of a changed cell, and
-  retries the route on the pins that the router names.
+- One ECO round on R07 (run R07e, `make signoff-eco`) ran to its end and
+  made things worse on balance: clock-pin and pin slew passed and setup
+  came to -2.9 ps, but hold fell to -67.1 ps at FF (223 endpoints) and the
+  core port skew to 79.4 ps (limit 47.05 ps). Its repair saw no parasitics
+  on the new cells' nets, and its clock buffers moved port registers and
+  SRAM inputs by a buffer delay. The flow's result stays R07's layout
+  (`runs/r07e_eco/record.rst`).
 - The north of the west strip (13 um between the input and twiddle columns)
   fills to 92-99% after the clock tree (R05), 16% of it hold buffers of the
   SRAM inputs and scan paths. That is the cause of the clock-pin slew misses
