@@ -50,12 +50,16 @@ if log:
     for line in lines:
         if keep and keep[-1].startswith("SIGNOFF "):
             break
+        # The lock check compares with a folder outside the repository; its
+        # line is left out of the excerpt
+        if re.match(r"^N/A +lock ", line):
+            continue
         if re.match(r"^(PASS|FAIL|OPEN|N/A) +\w", line) or re.match(r"^ {8}(fail|error) ", line) \
                 or line.startswith("figures: ") or line.startswith("SIGNOFF "):
             keep.append(line)
     if not any(line.startswith("SIGNOFF ") for line in keep):
         fail("no SIGNOFF verdict in " + log)
-    write("signoff_summary.txt", "the sign-off lines of the make signoff output", "\n".join(keep))
+    write("signoff_summary.txt", "the sign-off lines of the make signoff output (the lock line left out)", "\n".join(keep))
 
 
 # Worst path of a timing report: the path block with the least slack
