@@ -76,3 +76,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_block_cycles"
 max = 4608
+
+# Outline fixed at RTL freeze: die 134.244 x 173.070 um at 52% starting
+# utilization of the frozen base netlist; revision final keeps it
+[[goal]]
+figure = "die_area_um2"
+max = 23234
