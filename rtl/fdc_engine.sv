@@ -121,7 +121,7 @@ module fdc_engine #(
   logic [2:0]          ring_select;
   logic [3:0][1:0][3:0] ring_lane_select;
   logic [3:0][1:0]     shift_select;
-  logic [3:1][2:0]     transfer_select;
+  logic [3:1][1:0][7:0] transfer_select;
   logic [1:0]          write_rotate;
   logic [3:0]          lane_valid;
   logic [3:0]          column_load;

@@ -70,7 +70,7 @@ module fdc_sequencer (
   output logic [2:0]          ring_select,
   output logic [3:0][1:0][3:0] ring_lane_select,
   output logic [3:0][1:0]     shift_select,
-  output logic [3:1][2:0]     transfer_select,
+  output logic [3:1][1:0][7:0] transfer_select,
   output logic [1:0]          write_rotate,
   output logic [3:0]          lane_valid,
   output logic [3:0]          column_load,
@@ -622,8 +622,16 @@ module fdc_sequencer (
     end
   end
 
-  always_ff @(posedge tag_clk) begin
-    transfer_select <= transfer_select_next;
+  // The bin select is held one-hot, in one copy per lane and component, so
+  // that each flip-flop drives a single 16-bit AND-OR in the twiddle path.
+  // The keep stops synthesis merging the copies.
+  for (genvar lane = 1; lane < 4; lane++) begin : g_transfer_select
+    for (genvar component = 0; component < 2; component++) begin : g_component
+      (* keep *)
+      always_ff @(posedge tag_clk) begin
+        transfer_select[lane][component] <= 8'b1 << transfer_select_next[lane];
+      end
+    end
   end
 
   // ==========================================================================

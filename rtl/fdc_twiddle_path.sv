@@ -3,19 +3,19 @@
 // ============================================================================
 
 module fdc_twiddle_path (
-  input  logic             clk,
-  input  logic             scan_en,
-  input  logic [127:0]     tw_rdata,
-  input  logic [127:0]     tf_rdata,
-  input  logic             product_pass,
-  input  logic             inverse,
-  input  logic             load_word,
-  input  logic             load_previous,
-  input  logic             load_twiddle,
-  input  logic [3:1][2:0]  transfer_select,
-  input  logic [3:0]       transfer_headroom,
-  output logic [3:1][19:0] twiddle_re,
-  output logic [3:1][19:0] twiddle_im
+  input  logic                 clk,
+  input  logic                 scan_en,
+  input  logic [127:0]         tw_rdata,
+  input  logic [127:0]         tf_rdata,
+  input  logic                 product_pass,
+  input  logic                 inverse,
+  input  logic                 load_word,
+  input  logic                 load_previous,
+  input  logic                 load_twiddle,
+  input  logic [3:1][1:0][7:0] transfer_select,
+  input  logic [3:0]           transfer_headroom,
+  output logic [3:1][19:0]     twiddle_re,
+  output logic [3:1][19:0]     twiddle_im
 );
 
   logic [127:0]     word;
@@ -56,8 +56,9 @@ module fdc_twiddle_path (
   // Twiddle or normalized H per lane
   // ==========================================================================
   always_comb begin
-    logic [127:0]       source;
-    logic [31:0]        bin;
+    logic [7:0][31:0]   tf_bins;
+    logic [15:0]        bin_re;
+    logic [15:0]        bin_im;
     logic signed [19:0] normal_re;
     logic signed [19:0] normal_im;
     logic [19:0]        table_re;
@@ -68,11 +69,18 @@ module fdc_twiddle_path (
       if (inverse)
         table_im = -table_im;
 
+      // One-hot bin select, bins 4 to 7 from the word before
+      tf_bins = {previous, word};
+      bin_re  = '0;
+      bin_im  = '0;
+      for (int index = 0; index < 8; index++) begin
+        bin_re = bin_re | (tf_bins[index][15:0] & {16{transfer_select[lane][0][index]}});
+        bin_im = bin_im | (tf_bins[index][31:16] & {16{transfer_select[lane][1][index]}});
+      end
+
       // |H| < 2^(15 - hH), so the shifted value fits 20 bits
-      source    = transfer_select[lane][2] ? previous : word;
-      bin       = source[32*transfer_select[lane][1:0] +: 32];
-      normal_re = 20'(signed'(bin[15:0])) <<< ({1'b0, transfer_headroom} + 5'd3);
-      normal_im = 20'(signed'(bin[31:16])) <<< ({1'b0, transfer_headroom} + 5'd3);
+      normal_re = 20'(signed'(bin_re)) <<< ({1'b0, transfer_headroom} + 5'd3);
+      normal_im = 20'(signed'(bin_im)) <<< ({1'b0, transfer_headroom} + 5'd3);
 
       if (product_pass) begin
         twiddle_re_next[lane] = normal_re;
