@@ -804,17 +804,14 @@ module seimas_fdc_tb;
   // Run core_reset
   // ==========================================================================
 
-  task automatic commit_under_core_reset(input int index);
-    logic [127:0] entry;
-    ahb_response  response;
-    entry = twiddles.entries[index];
+  // The core is in reset before the request can cross into it, so the
+  // commit cannot complete, must end with ERROR and must not write the table.
+  task automatic commit_under_core_reset(input int index, input logic [127:0] entry);
+    ahb_response response;
     for (int word = 0; word < 3; word++)
       reg_write(TW_DATA0_ADDR + 12'(4 * word), entry[32 * word +: 32]);
     bus.post(word_request(1'b1, TW_DATA3_ADDR, entry[127:96]));
     @(bus.accepted);
-
-    // The core is in reset before the request can cross into it, so the
-    // commit cannot complete and must end with ERROR.
     #(test_random.range(60, 900) * 1ps);
     fork
       core_pulse(null);
@@ -824,7 +821,6 @@ module seimas_fdc_tb;
       bench_fail($sformatf("commit of entry %0d completed across a core reset", index));
     reg_expect(TW_INDEX_ADDR, index, "TW_INDEX after a commit ended by a core reset");
     wait_idle(2000);
-    write_entry(index, entry);
   endtask
 
   task automatic run_core_reset();
@@ -840,12 +836,18 @@ module seimas_fdc_tb;
     set_enable(1'b0);
     wait_idle(20000);
     reg_write(TW_INDEX_ADDR, 32'h0);
-    for (int index = 0; index < TWIDDLE_ENTRIES; index++)
+    for (int index = 0; index < TWIDDLE_ENTRIES; index++) begin
       if (index == broken)
-        commit_under_core_reset(index);
-      else
-        write_entry(index, twiddles.entries[index]);
+        commit_under_core_reset(index, twiddles.entries[index]);
+      write_entry(index, twiddles.entries[index]);
+    end
     reg_expect(TW_INDEX_ADDR, 32'h0, "TW_INDEX after 256 commits");
+
+    // A refused commit of a wrong entry leaves the loaded one, which the
+    // streams below check
+    broken = test_random.range(0, TWIDDLE_ENTRIES - 1);
+    reg_write(TW_INDEX_ADDR, broken);
+    commit_under_core_reset(broken, ~twiddles.entries[broken]);
     set_enable(1'b1);
 
     // Resets in mid-traffic
