@@ -141,17 +141,38 @@ Twiddle writes
 --------------
 
 A write to ``TW_DATA0`` to ``TW_DATA3`` gets an ERROR response and changes
-nothing unless STATUS.IDLE is 1 in its data phase. A write to ``TW_DATA3``
-that is accepted writes the 128-bit entry {TW_DATA3, TW_DATA2, TW_DATA1,
-TW_DATA0} at ``TW_INDEX`` and then increments ``TW_INDEX``. It holds
-``hreadyout`` low until the core domain has written the entry, which takes at
-most 12 ``fab_clk`` cycles. If the fabric side sees the core reset while it
-waits, the write ends with an ERROR response, ``TW_INDEX`` is not incremented,
-and the entry is unknown. A core reset that the fabric sees only after the
-core has written the entry ends the write with OKAY. A fabric reset during a
-commit leaves the entry at the old ``TW_INDEX`` and entry 0 unknown, so
-software reloads the table after it. The registers ``TW_DATA0`` to
-``TW_DATA3`` keep the written values when a write ends with ERROR.
+nothing unless STATUS.IDLE is 1 in its data phase. A twiddle write is
+therefore refused while the slice is enabled, while a block is in progress and
+while the fabric side sees the core in reset. A write to ``TW_DATA3`` that is
+accepted writes the 128-bit entry {TW_DATA3, TW_DATA2, TW_DATA1, TW_DATA0} at
+``TW_INDEX`` and then increments ``TW_INDEX``. It holds ``hreadyout`` low
+until the core domain has written the entry, which takes at most 12
+``fab_clk`` cycles.
+
+The core domain never writes the twiddle table while it is in reset. A core
+reset can still overtake an accepted ``TW_DATA3`` write, because the fabric
+side sees the reset through a synchronizer. The write then ends with an ERROR
+response as soon as the fabric side sees the reset, unless the acknowledge of
+the core domain has arrived first. ``TW_INDEX`` is incremented only after
+OKAY, and no entry other than the one at ``TW_INDEX`` can change.
+
+The outcomes of a ``TW_DATA3`` write against a core reset are given below.
+
+======== ===================== ==================================================
+Response Entry at ``TW_INDEX`` Order of events
+======== ===================== ==================================================
+ERROR    old value             The core reset took effect before the request
+                               reached the core domain.
+ERROR    new entry             The core domain wrote the entry, and the fabric
+                               side saw the reset before the acknowledge.
+OKAY     new entry             The fabric side saw the acknowledge no later than
+                               the reset.
+======== ===================== ==================================================
+
+After an ERROR, software writes the entry again. The registers ``TW_DATA0``
+to ``TW_DATA3`` keep the written values when a write ends with ERROR. A fabric
+reset during a commit leaves the entry at the old ``TW_INDEX`` and entry 0
+unknown, so software reloads the table after it.
 
 Load procedure:
 
@@ -175,7 +196,9 @@ AHB write to CTRL, which the core reads         The core sees the new ENABLE wit
 Twiddle write against enable                    ERROR unless STATUS.IDLE is 1. The loader owns the twiddle
                                                 memory only while the core is disabled and idle, so no write
                                                 meets an engine read.
-Twiddle write against a core reset              ERROR when the fabric sees the reset, the entry is unknown.
+Twiddle write against a core reset              ERROR when the fabric side sees the reset before the acknowledge.
+                                                The core domain writes no entry in reset, so the entry keeps its
+                                                old value unless it was written before the reset took effect.
 Tap set against block start                     A block starts only with a set staged before its start cycle.
                                                 A set closing in that cycle waits for the next block.
 Egress against I5 on the output ring            I5 has priority. The egress reads in the cycles I5 leaves free,

@@ -511,9 +511,12 @@ are then discarded with the rest of the core state. A core reset alone clears
 the rings, the tap stage, the engine and the egress. The next samples start a
 new stream with zero history and zero previous tail, exactly as after power-up.
 The fabric registers keep their values, so the slice resumes when the reset
-ends if ``CTRL.ENABLE`` is set. A twiddle write that is waiting for the core
-ends with an ERROR response when the fabric side sees the core reset, and that
-entry must then be written again.
+ends if ``CTRL.ENABLE`` is set. The twiddle table is kept, and the core
+writes no entry while it is in reset. A twiddle write that is waiting for the
+core ends with an ERROR response when the fabric side sees the core reset
+before the acknowledge. Its entry then keeps the old value, or holds the new
+one if the core wrote it before the reset took effect, so software writes it
+again. No other entry changes.
 
 Fabric reset
 ------------
@@ -538,7 +541,9 @@ and no block is in progress. ``STATUS.IDLE`` is the core's idle state seen
 through a synchronizer, qualified in the fabric domain by ``CTRL.ENABLE`` clear,
 no core reset, and eight ``fab_clk`` cycles since the last write to ``CTRL``,
 which covers the round trip of both synchronizers. Twiddle writes are accepted
-only while ``STATUS.IDLE`` is set.
+only while ``STATUS.IDLE`` is set, so a write while the slice is enabled or
+while the fabric side sees the core reset gets an ERROR response and changes
+nothing.
 
 Physical plan
 =============
