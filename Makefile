@@ -13,11 +13,15 @@ MODELS     := $(sort $(wildcard tb/models/*.sv))
 BENCH      := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))" 2>/dev/null)
 BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('design.json'))['bench']['plusargs']))" 2>/dev/null)
 
+# The RTL-only bench, the first [[extra_bench]] of the sign-off configuration
+EXTRA      := $(shell $(PYTHON) -c "import tomllib; b = tomllib.load(open('$(SIGNOFF)', 'rb'))['extra_bench'][0]; print(b['top'], *b['files'])" 2>/dev/null)
+EXTRA_RUNS := $(shell $(PYTHON) -c "import tomllib; b = tomllib.load(open('$(SIGNOFF)', 'rb'))['extra_bench'][0]; print(' '.join(r.replace(' ', ',') for r in b['plusargs']))" 2>/dev/null)
+
 .PHONY: signoff signoff-eco bumps-check clock-report scan-check four-state-check help test ci cases cases-check model-check bench lint design-check early signoff-function clean-bench
 
 help:
 	@echo "make test         what CI runs: lock, design, bench, cases, flow to placement, early sign-off, floorplan check"
-	@echo "make bench        build the testbench with Verilator and run every run"
+	@echo "make bench        build the testbench and the RTL-only bench with Verilator and run every run"
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make synth | floorplan | place    flow stages (build/flow)"
 	@echo "make signoff      full rebuild and sign-off (hours)"
@@ -46,11 +50,19 @@ $(BUILD)/bench/obj/bench: $(RTL) $(MODELS) $(BENCH) design.json
 	    --top-module seimas_fdc_tb --Mdir $(BUILD)/bench/obj -o bench -j $(NUM_CORES) \
 	    $(MODELS) $(RTL) $(BENCH) > $(BUILD)/bench/build.log 2>&1 || { tail -20 $(BUILD)/bench/build.log; exit 1; }
 
-bench: $(BUILD)/bench/obj/bench
-	@status=0; for run in $(BENCH_RUNS); do \
+$(BUILD)/bench/extra/bench: $(RTL) $(MODELS) $(wordlist 2, 99, $(EXTRA)) $(SIGNOFF)
+	@mkdir -p $(BUILD)/bench/extra
+	verilator --binary --timing --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module $(firstword $(EXTRA)) --Mdir $(BUILD)/bench/extra -o bench -j $(NUM_CORES) \
+	    $(MODELS) $(RTL) $(wordlist 2, 99, $(EXTRA)) > $(BUILD)/bench/extra.log 2>&1 || { tail -20 $(BUILD)/bench/extra.log; exit 1; }
+
+# Each run is BINARY:PLUSARGS, the main bench's runs first
+bench: $(BUILD)/bench/obj/bench $(BUILD)/bench/extra/bench
+	@status=0; for run in $(BENCH_RUNS:%=obj:%) $(EXTRA_RUNS:%=extra:%); do \
+	    binary=$(BUILD)/bench/$${run%%:*}/bench; run=$${run#*:}; \
 	    args=$$(echo $$run | tr ',' ' '); \
 	    log=$(BUILD)/bench/$$(echo $$run | tr -c 'A-Za-z0-9=_\n' '_').log; \
-	    $(BUILD)/bench/obj/bench $$args +period_ns=0.941 > $$log 2>&1; \
+	    $$binary $$args +period_ns=0.941 > $$log 2>&1; \
 	    last=$$(grep -v '^- ' $$log | tail -1); \
 	    if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" $$log; then echo "pass  $$args"; \
 	    else echo "FAIL  $$args  ($$log)"; status=1; fi; \

@@ -32,6 +32,17 @@ name = "fakeram_256x64"
 name = "fakeram_256x128"
 
 # ============================================================================
+# Benches beyond design.json's
+# ============================================================================
+
+# With scan_en at 1 the RTL only opens its clock gates, while the final
+# netlist shifts its chains, so this bench runs on the RTL alone
+[[extra_bench]]
+top      = "seimas_fdc_scan_tb"
+files    = ["tb/seimas_fdc_tb_pkg.sv", "tb/seimas_fdc_tb_ahb.sv", "tb/seimas_fdc_scan_tb.sv"]
+plusargs = ["+test=queue_shift +seed=2"]
+
+# ============================================================================
 # Modes
 # ============================================================================
 
