@@ -129,7 +129,7 @@ module seimas_fdc_scan_tb;
   // Streams
   // ==========================================================================
 
-  fdc_case     stream      = null;
+  fdc_case     stream       = null;
   int          source_index = 0;
   int          tap_index    = 0;
   int          out_index    = 0;
@@ -171,6 +171,10 @@ module seimas_fdc_scan_tb;
       out_ready <= hold_at < 0 || out_index < hold_at;
     end
   end
+
+  function automatic int case_limit(input fdc_case stream_case);
+    return stream_case.blocks() * 9000 + 20000;
+  endfunction
 
   task automatic wait_outputs(input int count, input int limit_cycles);
     repeat (limit_cycles) begin
@@ -284,10 +288,6 @@ module seimas_fdc_scan_tb;
     $display("[%0t] %s: case %s, %0d blocks match outside samples %0d to %0d", $realtime,
              run_name, stream.name, stream.blocks(), skip_from, skip_to - 1);
   endtask
-
-  function automatic int case_limit(input fdc_case stream_case);
-    return stream_case.blocks() * 9000 + 20000;
-  endfunction
 
   // ==========================================================================
   // Main sequence
