@@ -155,10 +155,10 @@ puts [format "info placed cell area %.0f um2, %.1f%% of the free core" $placed_a
 # Pins are on the west edge in R0 and on the east edge in MY, and must face
 # logic, not another macro
 set facing {
-    u_ir0 MY u_ir1 MY u_tf R0 u_tw R0
+    u_ir0 MY u_ir1 MY u_ts R0 u_tw R0
     u_ws_a_bank0 MY u_ws_a_bank1 MY u_ws_a_bank2 MY u_ws_a_bank3 MY
     u_ws_b_bank0 R0 u_ws_b_bank1 R0 u_ws_b_bank2 R0 u_ws_b_bank3 R0
-    u_or MY u_ts MY
+    u_tf MY u_or MY
 }
 set problems {}
 foreach {wrapper orientation} $facing {
@@ -190,6 +190,39 @@ item macro_orientation [expr {[llength $problems] == 0}] \
 # ============================================================================
 # Keep-outs
 # ============================================================================
+
+# Macros stacked in one column stand at least one M4 pitch apart, which keeps
+# the wide-metal spacing of M4 at the joint
+set joints 0
+set close {}
+set gap_least [ord::microns_to_dbu 0.048]
+dict for {first one} $macros {
+    dict for {second other} $macros {
+        set a [$one getBBox]
+        set b [$other getBBox]
+        if {$first eq $second || [$a xMax] <= [$b xMin] || [$b xMax] <= [$a xMin] || [$a yMax] > [$b yMin]} {
+            continue
+        }
+        # other stands above one in the same column
+        set above 1
+        dict for {third between} $macros {
+            set c [$between getBBox]
+            if {$third ne $first && $third ne $second && [$c xMax] > [$a xMin] && [$c xMin] < [$a xMax]
+                && [$c yMin] >= [$a yMax] && [$c yMax] <= [$b yMin]} {
+                set above 0
+            }
+        }
+        if {!$above} {
+            continue
+        }
+        incr joints
+        if {[$b yMin] - [$a yMax] < $gap_least} {
+            lappend close [format "%s to %s %.3f um" $first $second [um [expr {[$b yMin] - [$a yMax]}]]]
+        }
+    }
+}
+item macro_gaps [expr {$joints > 0 && [llength $close] == 0}] \
+    [expr {[llength $close] ? "[llength $close] of $joints joints under 0.048 um: [lindex $close 0]" : "$joints joints, each at least 0.048 um"}]
 
 # A soft blockage at least 2 um deep along the pin edge of each bank column
 foreach set {a b} {
@@ -227,7 +260,11 @@ foreach set {a b} {
 # Pins
 # ============================================================================
 
-set input_span [span [list [dict get $macros u_ir0] [dict get $macros u_ir1]]]
+# West pins stand on M6 within the span frozen with the outline, 1 um to
+# 167 um above the core's south edge, give or take the track that a pin is
+# rounded to
+set west_low  [expr {[$core yMin] + [ord::microns_to_dbu 0.9]}]
+set west_high [expr {[$core yMin] + [ord::microns_to_dbu 167.1]}]
 set sides [dict create west {} east {} north {} other {}]
 set wrong [dict create]
 foreach bterm [$block getBTerms] {
@@ -260,8 +297,8 @@ foreach bterm [$block getBTerms] {
     dict lappend sides $group $name
     if {$side ne $group} {
         dict lappend wrong $group "$name on the $side edge"
-    } elseif {$group eq "west" && ($layer ne "M6" || [$box yMin] < [lindex $input_span 1] || [$box yMax] > [lindex $input_span 3])} {
-        dict lappend wrong $group "$name on $layer at [um [$box yMin]] um, not on M6 over the input column"
+    } elseif {$group eq "west" && ($layer ne "M6" || [$box yMin] < $west_low || [$box yMax] > $west_high)} {
+        dict lappend wrong $group "$name on $layer at [um [$box yMin]] um, not on M6 within the frozen span"
     }
 }
 foreach {group count} {west 101 east 34 north 108 other 0} {

@@ -2,8 +2,6 @@
 # pins.tcl  Port placement by interface and edge
 # ============================================================================
 
-source [file join [file dirname [info script]] columns.tcl]
-
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set die   [$block getDieArea]
@@ -13,7 +11,6 @@ set core_w [ord::dbu_to_microns [$core dx]]
 set die_x0 [ord::dbu_to_microns [$die xMin]]
 set die_x1 [ord::dbu_to_microns [$die xMax]]
 set die_y1 [ord::dbu_to_microns [$die yMax]]
-set plan [column_plan $core_x $core_w]
 
 # Ports by interface
 set groups [dict create west {} east {} ahb {} scan {} clock {}]
@@ -55,20 +52,25 @@ proc spread {names edge layer from to offset pitch} {
     }
 }
 
-# West: sample input and tap stream on M6, over the input column
-set bottom [expr {$core_y + 1.0}]
-set top    [expr {$core_y + $::input_column_height - 1.0}]
+# Pin positions are frozen with the outline, so they hold whatever the macro
+# columns do. The spans are those of the floorplan at RTL freeze, in um from
+# the core's south-west corner.
+set west_span  {1.0 167.0}
+set ahb_from   16.720
+set scan_to    116.9690588
+
+# West: sample input and tap stream on M6
+set bottom [expr {$core_y + [lindex $west_span 0]}]
+set top    [expr {$core_y + [lindex $west_span 1]}]
 spread [dict get $groups west] west M6 $top $bottom 0.016 0.064
 
-# East: sample output on M4, beside the output column
+# East: sample output on M4
 spread [dict get $groups east] east M4 $top $bottom 0.012 0.048
 
-# North: AHB over the west strip and set A, then the fabric clock and reset,
+# North: AHB from the west, then the fabric clock and reset,
 # the core clock and reset at the centre, and scan towards the east
 set centre [expr {$core_x + $core_w / 2.0}]
-set ahb_from [lindex [dict get $plan west] 0]
-spread [dict get $groups ahb] north M5 $ahb_from [expr {$centre - 6.0}] 0.012 0.048
+spread [dict get $groups ahb] north M5 [expr {$core_x + $ahb_from}] [expr {$centre - 6.0}] 0.012 0.048
 spread {fab_clk fab_rst_n} north M5 [expr {$centre - 4.5}] [expr {$centre - 3.5}] 0.012 0.048
 spread {core_clk core_rst_n} north M5 $centre [expr {$centre + 1.0}] 0.012 0.048
-set scan_to [lindex [dict get $plan output] 1]
-spread [dict get $groups scan] north M5 [expr {$centre + 6.0}] $scan_to 0.012 0.048
+spread [dict get $groups scan] north M5 [expr {$centre + 6.0}] [expr {$core_x + $scan_to}] 0.012 0.048
