@@ -4,6 +4,11 @@
 
 set block [ord::get_db_block]
 
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc signal_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -14,76 +19,32 @@ proc signal_driver {net} {
 }
 
 # ============================================================================
-# Leaves of the register tree
-# ============================================================================
-
-# A leaf is a net below the root that drives flip-flops. The walk goes down
-# through buffers only, so it never passes a clock gate or an inverter and
-# every leaf carries the rising edge of its root.
-proc tree_leaves {root} {
-    set leaves {}
-    set nets [list $root]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        set registers 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match BUF* $master]} {
-                set output [$inst findITerm Y]
-                if {[$output getNet] ne "NULL"} {
-                    lappend nets [$output getNet]
-                }
-            } elseif {[regexp {^(SDFH|DFF)} $master]} {
-                incr registers
-            }
-        }
-        if {$net ne $root && $registers > 0} {
-            lappend leaves $net
-        }
-    }
-    return $leaves
-}
-
-proc pin_centre {iterm} {
-    set box [$iterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# ============================================================================
 # SRAM clock pins
 # ============================================================================
 
-# Each SRAM takes the nearest leaf driver, and no two SRAMs share one
-set taken {}
+# Each SRAM is clocked from the net that clocks its write-data gate, through a
+# buffer of its own beside the pin. The gate's flip-flops launch the SRAM's
+# data one gate and one subtree later, and the balancing below sets the SRAM
+# to lead them by balance_sram_lead.
+set sram_buffer BUFx12_ASAP7_75t_L
+estimate_parasitics -placement
 dict for {name net_name} $::sram_clock_nets {
     set inst [$block findInst $name]
+    if {![regexp {^(.*)\.u_macro$} $name -> wrapper]} {
+        error "cts_repair.tcl: SRAM $name is not a wrapper's u_macro"
+    }
+    set gate [$block findInst $wrapper.u_wdata_gate.u_icg]
+    if {$gate eq "NULL"} {
+        error "cts_repair.tcl: no write-data gate $wrapper.u_wdata_gate.u_icg for $name"
+    }
+    set net [[$gate findITerm CLK] getNet]
     set pin [$inst findITerm clk]
-    set root [$block findNet $net_name]
+    $pin connect $net
     lassign [pin_centre $pin] pin_x pin_y
-    set best ""
-    set best_distance 1e18
-    foreach leaf [tree_leaves $root] {
-        if {$leaf in $taken} {
-            continue
-        }
-        lassign [[[signal_driver $leaf] getInst] getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "cts_repair.tcl: no free leaf of $net_name for $name"
-    }
-    $pin connect $best
-    lappend taken $best
-    puts [format "CTS: %-24s on %-32s %6.1f um from its driver" $name [$best getName] [ord::dbu_to_microns $best_distance]]
+    insert_buffer -buffer_cell $sram_buffer -net [get_nets [$net getName]] -load_pins [get_pins $name/clk] \
+        -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+        -buffer_name clksram_$wrapper -net_name clksram_${wrapper}_net
+    puts "CTS: $name clocked beside its pin from [$net getName]"
 }
 
 # ============================================================================
@@ -212,6 +173,13 @@ set_false_path -setup -from [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 
 # ============================================================================
+# Latency balancing
+# ============================================================================
+
+set ::balance_sram_lead 25.0
+source [file join [file dirname [info script]] cts_balance.tcl]
+
+# ============================================================================
 # Timing repair
 # ============================================================================
 
@@ -224,6 +192,9 @@ set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB
 unset_dont_use $delay_cells
 repair_timing_helper -hold -max_buffer_percent 40
 set_dont_use $delay_cells
+
+# Slew and capacitance again, so that no hold buffer is left driving a long net
+repair_design_helper
 
 detailed_placement
 check_placement -verbose
