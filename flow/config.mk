@@ -22,10 +22,13 @@ export ASAP7_USE_VT    = LVT SLVT
 export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-export CORNER          = WC
-export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Repair sees every corner that sign-off checks: SS for setup, FF and TT for
+# hold (R07 missed hold at TT, which the flow did not load)
+export CORNER            = WC
+export CORNERS           = slow typical fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics.tcl
 
@@ -108,8 +111,12 @@ export CONSTRAINTS_SDC          = $(PROJECT_DIR)/constraints/seimas_fdc.sdc
 # against the built tree
 export SKIP_CTS_REPAIR_TIMING   = 1
 
-# Hold is repaired at both corners with 15 ps to spare (ps, like the SDC)
-export HOLD_SLACK_MARGIN        = 15
+# Hold is repaired at every corner with 10 ps to spare after the tree (ps,
+# like the SDC), and with 5 ps at global route (grt_repair.tcl). At 15 ps the
+# tree stage of R07 inserted about 6,000 hold buffers, most of them on scan
+# paths between flip-flops of differently delayed gate subtrees.
+export HOLD_SLACK_MARGIN        = 10
+export GRT_HOLD_MARGIN          = 5
 
 # ============================================================================
 # Routing and finish
@@ -118,6 +125,5 @@ export HOLD_SLACK_MARGIN        = 15
 export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_SCRIPTS)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/grt_repair.tcl
 
-# The stage's own repair is replaced by grt_repair.tcl, which leaves hold to
-# the tree stage and the ECO (the hold buffers' legalization stretched nets)
+# The stage's own repair is replaced by grt_repair.tcl
 export SKIP_INCREMENTAL_REPAIR  = 1

@@ -1,19 +1,14 @@
 # ============================================================================
-# grt_repair.tcl  Repair at global route, without hold buffers
+# grt_repair.tcl  Slew, setup and hold repair at global route
 # ============================================================================
 
 # POST_GLOBAL_ROUTE_TCL, with SKIP_INCREMENTAL_REPAIR = 1 in place of the
-# stock repair of this stage. In R06a the stock repair inserted 659 hold
-# buffers, whose legalization in the full north of the west strip moved cells
-# up to 40 um and left 67 pins over the 320 ps slew limit (worst 525 ps) and
-# one over its capacitance limit. In R06b a further repair_design round after
-# it moved cells as far again, and ended with 383 pins over (worst 780 ps)
-# and setup at -158.8 ps. Here the stage repairs slew and capacitance, then
-# setup, each with a legalization and an incremental global route of the
-# changed nets (R06c: no pin over either limit, setup +5.7 ps, global-route
-# parasitics). Hold was repaired after the tree with HOLD_SLACK_MARGIN to
-# spare; what the routed parasitics still show goes to the ECO stage on the
-# routed database.
+# stock repair of this stage. Each repair is followed by a legalization and an
+# incremental global route of the changed nets. In R06a the stock repair's
+# hold buffers, legalized in the full north of the west strip, moved cells up
+# to 40 um and left 67 pins over the slew limit. With the strips sized from
+# their demand, hold is repaired here too, at a smaller margin than after the
+# tree, since the parasitics are now the routed ones within a few ps.
 
 puts "grt_repair: slew and capacitance"
 global_route -start_incremental
@@ -29,6 +24,21 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 detailed_placement
 global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+estimate_parasitics -global_routing
+
+# Hold at every loaded corner with the global-route parasitics, with the HB
+# delay cells freed as after the tree, then slew and capacitance again so
+# that no hold buffer is left driving a long net
+puts "grt_repair: hold"
+global_route -start_incremental
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent 10 -verbose
+set_dont_use $delay_cells
+repair_design_helper
+detailed_placement
+global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
 estimate_parasitics -global_routing
 
 report_check_types -max_slew -max_capacitance -violators
