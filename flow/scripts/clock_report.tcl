@@ -12,6 +12,9 @@
 #   CLOCK_SLEW_PS  slew to count pins above (the limit at typical is 60 ps)
 #   CLOCK_OVER     optional file: each pin above that slew, with its slew,
 #                  its net and the net's driver
+#   CLOCK_SKEW_PS  optional: skew of core_clk to fail above
+# The session fails when a pin is above the slew or the skew is above its
+# target, after the report is written.
 # Latency is the rising-edge arrival at each register, gate and SRAM clock
 # pin (the late arrival, as setup sees it, and the early one, as hold sees
 # it); skew is the spread of the late arrivals. Slew is taken at every pin of
@@ -84,6 +87,7 @@ proc clock_network {port} {
     return [list $sinks $tree]
 }
 
+set failures {}
 set out [open $::env(CLOCK_REPORT) w]
 puts $out "# clock_report.tcl: $corner, mode $::env(SIGNOFF_MODE), [file tail $::env(CLOCK_ODB)], [file tail $::env(CLOCK_SPEF)]"
 puts $out [format "%-8s %6s %8s %8s %8s %8s %8s %10s %6s %10s %6s" clock sinks "min_ps" "mean_ps" "max_ps" "skew_ps" \
@@ -161,6 +165,13 @@ foreach {clock port} {core_clk core_clk fab_clk fab_clk} {
     }
     set mean [expr {$sum / [llength $late]}]
     set skew [expr {[lindex $late end] - [lindex $late 0]}]
+    if {$sinks_over + $tree_over > 0} {
+        lappend failures [format "%s: %d clock pins above %.1f ps" $clock [expr {$sinks_over + $tree_over}] $slew_limit]
+    }
+    if {$clock eq "core_clk" && [info exists ::env(CLOCK_SKEW_PS)] && $::env(CLOCK_SKEW_PS) ne ""
+        && $skew > $::env(CLOCK_SKEW_PS)} {
+        lappend failures [format "%s: skew %.1f ps above the target of %s ps" $clock $skew $::env(CLOCK_SKEW_PS)]
+    }
     puts $out [format "%-8s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %10.1f %6d %10.1f %6d" $clock [llength $sinks] \
         [lindex $late 0] $mean [lindex $late end] $skew [lindex $early 0] $worst_sink $sinks_over $worst_tree $tree_over]
     lappend worst_lines "# $clock: worst sink slew at $worst_sink_pin, worst tree slew at $worst_tree_pin"
@@ -169,6 +180,12 @@ foreach {clock port} {core_clk core_clk fab_clk fab_clk} {
     }
 }
 lappend worst_lines "# over: pins above $slew_limit ps; slew is the late rising slew"
+if {[info exists ::env(CLOCK_SKEW_PS)] && $::env(CLOCK_SKEW_PS) ne ""} {
+    lappend worst_lines "# skew target of core_clk: $::env(CLOCK_SKEW_PS) ps"
+}
+foreach failure $failures {
+    lappend worst_lines "# FAIL $failure"
+}
 foreach line $worst_lines {
     puts $out $line
 }
@@ -180,4 +197,7 @@ if {[info exists ::env(CLOCK_OVER)] && $::env(CLOCK_OVER) ne ""} {
         puts $over $line
     }
     close $over
+}
+if {[llength $failures]} {
+    error "clock_report.tcl: [join $failures {; }]"
 }
