@@ -87,9 +87,9 @@ foreach inst [$block getInsts] {
 # Units
 # ============================================================================
 
-# The stages of a synchronizer (u_sync*) stay together and in order, and every
-# later stage shifts from its own D net. A first stage then feeds nothing but
-# its second stage, and no chain ends on it.
+# The stages of a synchronizer (u_sync* and u_reset_sync) stay together and in
+# order, and every later stage shifts from its own D net. A first stage then
+# feeds nothing but its second stage, and no chain ends on it.
 proc source_register {inst registers} {
     set driver [signal_driver [[$inst findITerm D] getNet]]
     if {$driver eq ""} {
@@ -113,7 +113,7 @@ proc make_units {registers} {
     set groups [dict create]
     set units {}
     foreach inst $registers {
-        if {[regexp {^(.*u_sync[^.]*)\.} [$inst getName] -> instance]} {
+        if {[regexp {^(.*u_(?:reset_)?sync[^.]*)\.} [$inst getName] -> instance]} {
             dict lappend groups $instance $inst
         } else {
             lappend units [list $inst]
