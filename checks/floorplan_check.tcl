@@ -357,10 +357,10 @@ proc chain_step {net port} {
 }
 
 # First stages of the synchronizers: the flip-flop of each u_sync* instance
-# that no other flip-flop of the instance drives
+# and of u_reset_sync that no other flip-flop of the instance drives
 set groups [dict create]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isSequential] && [regexp {^(.*u_sync[^.]*)\.} [$inst getName] -> instance]} {
+    if {[[$inst getMaster] isSequential] && [regexp {^(.*u_(?:reset_)?sync[^.]*)\.} [$inst getName] -> instance]} {
         dict lappend groups $instance $inst
     }
 }
@@ -383,9 +383,13 @@ dict for {instance members} $groups {
 }
 
 set scan_flops {}
+set plain_flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set master_name [[$inst getMaster] getName]
+    if {[string match SDFH* $master_name]} {
         lappend scan_flops $inst
+    } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master_name]} {
+        lappend plain_flops $inst
     }
 }
 set chained {}
@@ -437,6 +441,8 @@ foreach index {0 1 2 3 4 5 6 7} {
 set loose [expr {[llength $scan_flops] - [llength [lsort -unique $chained]]}]
 item scan_coverage [expr {$loose == 0 && [llength $chained] == [llength [lsort -unique $chained]]}] \
     "[llength $scan_flops] scan flip-flops, $loose outside the chains"
+item full_scan [expr {[llength $plain_flops] == 0}] \
+    [expr {[llength $plain_flops] ? "[llength $plain_flops] flip-flops without scan, first [[lindex $plain_flops 0] getName]" : "every flip-flop is a scan flip-flop"}]
 
 # ============================================================================
 # Layers

@@ -53,6 +53,68 @@ if {$read_error} {
 item constraints_match [expr {[llength $warnings] == 0}] \
     [expr {[llength $warnings] ? [join $warnings "; "] : "every query found objects"}]
 
+# The flow's own constraints of the database name cells, not structure. They
+# must name exactly the first stages that the project's SDC finds here, each
+# a scan flip-flop, and hold no exception from a clock alone, which is what
+# an exception keeps of a destroyed instance.
+set flow_constraints [file rootname $database].sdc
+if {![file readable $flow_constraints]} {
+    item flow_exceptions 0 "cannot read $flow_constraints"
+} else {
+    set stream [open $flow_constraints]
+    set text [regsub -all {\\\n\s*} [read $stream] " "]
+    close $stream
+    set exceptions [regexp -all -inline -line {^set_(?:max_delay|min_delay|false_path|multicycle_path) .*$} $text]
+    set named {}
+    set whole_clock {}
+    foreach exception $exceptions {
+        foreach {match name} [regexp -all -inline {get_cells \{([^\}]+)\}} $exception] {
+            lappend named $name
+        }
+        if {![regexp -- {-(to|rise_to|fall_to|through|rise_through|fall_through) } $exception]
+            && [regexp -- {-from \[get_clocks } $exception] && ![regexp {get_(cells|pins|ports) } $exception]} {
+            lappend whole_clock $exception
+        }
+    }
+    set named [lsort -unique $named]
+    set stages [lsort -unique [lmap cell [concat [first_stages u_sync* "synchronizer"] \
+        [first_stages u_reset_sync "reset synchronizer"]] {get_full_name $cell}]]
+    set plain {}
+    foreach name $named {
+        set cell [get_cells -quiet [list $name]]
+        if {[llength $cell] != 1 || ![string match SDFH* [get_property $cell ref_name]]} {
+            lappend plain $name
+        }
+    }
+    set missing {}
+    foreach name $stages {
+        if {$name ni $named} {
+            lappend missing $name
+        }
+    }
+    set extra {}
+    foreach name $named {
+        if {$name ni $stages} {
+            lappend extra $name
+        }
+    }
+    set problems {}
+    if {[llength $whole_clock]} {
+        lappend problems "[llength $whole_clock] from a clock alone, first '[lindex $whole_clock 0]'"
+    }
+    if {[llength $missing]} {
+        lappend problems "[llength $missing] first stages not named, first [lindex $missing 0]"
+    }
+    if {[llength $extra]} {
+        lappend problems "[llength $extra] named cells are no first stages, first [lindex $extra 0]"
+    }
+    if {[llength $plain]} {
+        lappend problems "[llength $plain] named cells are no scan flip-flops, first [lindex $plain 0]"
+    }
+    item flow_exceptions [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join $problems "; "] : \
+        "[file tail $flow_constraints]: [llength $exceptions] exceptions name the [llength $stages] first stages, all SDFH"}]
+}
+
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
