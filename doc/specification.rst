@@ -637,11 +637,19 @@ around the kit's ICG cell, whose test enable is ``scan_en``.
 Scan
 ----
 
-Flip-flops are replaced by scan flip-flops after the floorplan and stitched by
-placement into eight chains, seven on ``core_clk`` (``scan_in[6:0]`` to
-``scan_out[6:0]``) and one on ``fab_clk`` (``scan_in[7]`` to ``scan_out[7]``).
-No chain crosses a clock and no chain ends on a synchronizer's first stage.
-The kit's scan flip-flop has only an inverted output, so each stage inverts.
+Scan is full. Every flip-flop, the first stages of the six synchronizers and
+of the core reset synchronizer included, is replaced by a scan flip-flop after
+the floorplan and stitched by placement into eight chains, seven on
+``core_clk`` (``scan_in[6:0]`` to ``scan_out[6:0]``) and one on ``fab_clk``
+(``scan_in[7]`` to ``scan_out[7]``). No chain crosses a clock. The stages of a
+synchronizer stay together and in order in a chain, and each later stage
+shifts from its own D input, so a first stage drives only its second stage and
+no chain ends on it. The kit's scan flip-flop has only an inverted output, so
+each stage inverts.
+
+The constraints find the first stages by their D-input fan-in. The swap builds
+each scan flip-flop as a new instance, so the constraints are read again after
+it and their exceptions bind to the new first stages.
 
 Revision final
 ==============

@@ -69,8 +69,10 @@ estimates.
   a loader write during core reset whose entry the specification leaves
   unknown. An inverted clock into one clock gate of the sequencer is visible
   to timing only.
-- Seven flip-flops, the first stages of the synchronizers, are not scan
-  flip-flops (`signoff/pending`).
+- The seven first stages of the synchronizers became scan flip-flops after
+  R07. Full scan has been taken through placement and the early sign-off
+  only, not yet through the clock tree, routing or the whole sign-off, and
+  the routed figures above are from R07, where those flip-flops had no scan.
 - The scan shift check takes the expected chain order from the same netlist
   unless it is given a listing from an earlier run.
 - One ECO round on R07 (run R07e, `make signoff-eco`) ran to its end and
