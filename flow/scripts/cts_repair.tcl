@@ -27,7 +27,7 @@ proc signal_driver {net} {
 # data one gate and one subtree later, and the balancing below sets the SRAM
 # to lead them by balance_sram_lead.
 set sram_buffer BUFx12_ASAP7_75t_L
-estimate_parasitics -placement
+set sram_nets [dict create]
 dict for {name net_name} $::sram_clock_nets {
     set inst [$block findInst $name]
     if {![regexp {^(.*)\.u_macro$} $name -> wrapper]} {
@@ -38,9 +38,16 @@ dict for {name net_name} $::sram_clock_nets {
         error "cts_repair.tcl: no write-data gate $wrapper.u_wdata_gate.u_icg for $name"
     }
     set net [[$gate findITerm CLK] getNet]
-    set pin [$inst findITerm clk]
-    $pin connect $net
-    lassign [pin_centre $pin] pin_x pin_y
+    [$inst findITerm clk] connect $net
+    dict set sram_nets $name [list $wrapper $net]
+}
+
+# The connections above are the database's own, so the parasitics are
+# estimated again before the resizer inserts anything
+estimate_parasitics -placement
+dict for {name entry} $sram_nets {
+    lassign $entry wrapper net
+    lassign [pin_centre [[$block findInst $name] findITerm clk]] pin_x pin_y
     insert_buffer -buffer_cell $sram_buffer -net [get_nets [$net getName]] -load_pins [get_pins $name/clk] \
         -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
         -buffer_name clksram_$wrapper -net_name clksram_${wrapper}_net
