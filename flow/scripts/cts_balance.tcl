@@ -110,7 +110,7 @@ proc balance_count {room} {
     if {$room <= $::balance_tolerance || $room >= 1e8} {
         return 0
     }
-    return [expr {int(floor(($room - $::balance_tolerance / 2.0) / $::balance_step))}]
+    return [expr {int(floor($room / $::balance_step + 0.5))}]
 }
 
 # Early sinks that share a net with later ones get a buffer of their own,
