@@ -264,6 +264,31 @@ proc split_net {net} {
 
 set block [ord::get_db_block]
 set ::split_count 0
+
+# The clock ports are driven by a BUFx4 (the SDC's driving cell) over the
+# wire from the north edge to the tree's root buffer, which gave 80 ps at the
+# root's input at SS. A buffer beside the port takes that wire over.
+estimate_parasitics -placement
+foreach port {core_clk fab_clk} {
+    set net [$block findNet $port]
+    if {$net eq "NULL" || [split_slowest $net] <= $::split_threshold} {
+        continue
+    }
+    set bterm [$block findBTerm $port]
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {min([$box yMin], [$core yMax]) - [ord::microns_to_dbu 1.0]}]]
+    set pins {}
+    foreach load [split_loads $net] {
+        set iterm [lindex $load 0]
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    insert_buffer -buffer_cell $::split_buffer -net [get_nets $port] -load_pins $pins -location [list $x $y] \
+        -buffer_name clkport_$port -net_name clkport_${port}_net
+    puts [format "CTS split: %s buffered beside its pin at (%.1f, %.1f)" $port $x $y]
+}
+
 for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -placement
     set over {}
