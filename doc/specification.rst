@@ -551,66 +551,87 @@ Physical plan
 RTL freeze
 ----------
 
-The RTL of revision base (``rtl/``) is frozen at commit 9c6ba84, its last
-change, which took the long paths out of the engine and the egress. The outline
-below is computed from the netlist that this RTL synthesizes to. A later change
-to the RTL of revision base needs a reason from a timing or sign-off report, a
-review finding or a failing test, given in its commit message.
+The RTL of revision base (``rtl/``) was frozen at commit 9c6ba84, which took
+the long paths out of the engine and the egress, and the outline below was
+computed from the netlist that it synthesizes to. A later change to the RTL of
+revision base needs a reason from a timing or sign-off report, a review
+finding or a failing test, given in its commit message. One such change
+followed. Run R07 missed setup by 13.4 ps on paths from the sequencer's
+twiddle select (``transfer_select``, 73 loads behind four buffer levels), so
+the select is registered one-hot in one copy for each lane and component
+(48 flip-flops for 9). The function and the pipeline depth are unchanged, and
+the starting utilization of the outline rose from 52.0% to 52.1%.
 
 Floorplan
 ---------
 
-The floorplan follows the data flow from west to east. Every macro column is
-168 um tall, and every pin edge faces a strip of logic.
+The floorplan follows the data flow from west to east. Every memory stands
+between its writer and its reader, and every macro that the engine reads or
+writes in a pass faces the engine strip or a strip next to it. The sets, which
+the engine reads and writes in every cycle, face the engine strip. The input
+ring faces the west strip, where the ingress writes it. The tap staging memory
+and the twiddle table face the west strip too, where the tap writer and the
+twiddle loader write them, and the engine reads them across the twiddle column
+and set A. The transfer function and the output ring face the east strip,
+where the egress reads the output ring. Macros of a column stand one M4 pitch
+(0.048 um) apart, so the wire on a macro's lowest pin (0.048 um above its
+edge) keeps M4's wide-metal spacing of 0.072 um from the macro below.
 
-The columns and strips are given below from west to east, with the first-cut
-widths and the widths at RTL freeze.
+The columns and strips are given below from west to east.
 
-=================== ================================================ =============== ============
-Column or strip     Contents                                         First cut (um)  Freeze (um)
-=================== ================================================ =============== ============
-Input column        u_ir0, u_ir1, pins east, on the west core edge   16.72           16.72
-West strip          port registers, ingress, tap writer, port muxes  14.00           12.98
-Twiddle column      u_tw, u_tf, pins west, back to back with set A   16.72           16.72
-Set A               u_ws_a_bank0 to 3, pins east                     8.36            8.36
-Engine strip        engine datapath and sequencer                    40.00           37.08
-Set B               u_ws_b_bank0 to 3, pins west                     8.36            8.36
-Output column       u_or, u_ts, pins east, back to back with set B   16.72           16.72
-East strip          egress, output registers, room for the rotator   14.00           12.98
-Total                                                                134.88          129.92
-=================== ================================================ =============== ============
+=================== ================================================ ============
+Column or strip     Contents                                         Width (um)
+=================== ================================================ ============
+Input column        u_ir0, u_ir1, pins east, on the west core edge   16.72
+West strip          port registers, ingress, tap writer, AHB slave,  10.80
+                    twiddle loader, input transpose, twiddle path
+Twiddle column      u_ts, u_tw, pins west, back to back with set A   16.72
+Set A               u_ws_a_bank0 to 3, pins east                     8.36
+Engine strip        engine datapath and sequencer                    31.24
+Set B               u_ws_b_bank0 to 3, pins west                     8.36
+Output column       u_tf, u_or, pins east, back to back with set B   16.72
+East strip          egress, output registers, transfer function      21.00
+                    ports, room for the rotator
+Total                                                                129.92
+=================== ================================================ ============
 
-The macros of a column abut, stacked from the south core edge. Their heights
-(42 um and 84 um) are whole multiples of the M4 pitch, so every macro pin lands
-on an M4 track, and the outermost M4 supply stripes of two abutting macros stay
-0.048 um apart. A column of two 84 um macros or four 42 um banks stands
-168 um; the output column (84 um and 42 um) stands 126 um, with logic above it.
-At each joint the wire on the upper macro's lowest pin (0.048 um above its
-edge) lies closer than M4's wide-metal spacing (0.072 um) to the obstruction
-of the macro below: run R07 has one spacing violation at each of the 9 joints.
-Macros one M4 pitch apart remove them, but with that change the tree stage's
-legalization failed in the full north of the west strip (R08), and with a
-longer legalization reach the incremental global route did not end (R09), so
-the gap waits for more room in that strip.
-The west pins are placed on M6 over the input column and land in the west
-strip. The AHB slave and the synchronizers sit at the north end of the west
-strip and the engine strip, under their pins on the north edge.
+The twiddle column stands 126.1 um (42 um and 84 um), and the 42 um above it
+are logic, joined to the north of the west strip, where the AHB slave and the
+synchronizers sit under their pins. The strip widths come from the demand that
+the strips had after the clock tree and its hold repair, as measured by
+``flow/scripts/strip_report.tcl``. In R07, with u_tf in the twiddle column and
+u_ts in the output column, the north third of the west strip was 79% full
+(92% to 99% in its fullest bins), the engine strip 61% and the east strip 70%,
+and 900 nets crossed the twiddle column. With this plan (candidate P at the
+same stage, 18.5 um east strip) 411 nets crossed it and the thirds of the west
+strip stood at 52%, 58% and 80%, those of the engine strip at 56% to 65% and
+those of the east strip at 69% to 79%. The east strip was then widened from
+18.5 um to 21 um, because revision final adds about 4,000 cells there. The
+density target after the tree is about 75% in every strip, and in the east
+strip for revision final. The record of the candidates is
+``runs/r10_floorplan_candidates/record.rst``.
 
-The outline is fixed at RTL freeze at 52% starting utilization, defined as the
-synthesized netlist's standard-cell area over the core area outside the macro
-footprints. The first cut (137.43 um by 178.74 um, with a band of 7 um above
-columns stacked on a 2.16 um grid) gave 42.6%, and 52% at 1.3:1 allows a core
-at most 169 um tall, so the columns were re-stacked as above and the band was
-given up. The logic strips share the width short of the first cut in
-proportion to their first-cut widths. For the frozen base netlist (standard-cell
-area 5,923.2 um2, macro area 10,533.6 um2) the outline is:
+The west pins are placed on M6 between 1 um and 167 um above the south core
+edge, and the AHB pins from 16.72 um east of the core's west edge to 6 um
+west of its centre. The pins were fixed with the outline and do not follow
+the columns.
+
+The outline was fixed at RTL freeze at 52% starting utilization, defined as
+the synthesized netlist's standard-cell area over the core area outside the
+macro footprints. The first cut (137.43 um by 178.74 um, with a band of 7 um
+above columns stacked on a 2.16 um grid) gave 42.6%, and 52% at 1.3:1 allows a
+core at most 169 um tall, so the columns were re-stacked to 168 um and the
+band was given up. For the frozen base netlist (standard-cell area
+5,923.2 um2, macro area 10,533.6 um2) the outline is given below. Every
+revision keeps it.
 
 ================================= ==========================================
 Item                              Value
 ================================= ==========================================
 Core                              129.924 um x 168.750 um (1.30:1), 21,925 um2
 Die (2.16 um margin each side)    134.244 um x 173.070 um, 23,234 um2
-Starting utilization              52.0%
+Starting utilization              52.0% at freeze, 52.1% with the one-hot
+                                  twiddle select
 ================================= ==========================================
 
 Power grid
@@ -638,6 +659,36 @@ tree over the flip-flops, the clock gates and the 14 SRAM clock pins.
 ``fab_clk`` has a small tree of its own under the AHB pins. Clock wires run on
 M5 and above. Every register bank with an enable sits behind a clock gate
 around the kit's ICG cell, whose test enable is ``scan_en``.
+
+The tree is built in four steps (``flow/scripts/cts_repair.tcl`` and
+``cts_balance.tcl``). The tree builder first gives the registers and each
+clock gate's registers a clustered tree of their own. Each SRAM clock pin then
+hangs on the net that clocks its write-data gate, through a buffer beside the
+pin. Every tree net whose slowest load sees more than 45 ps at SS is split in
+two halves with a buffer each, and each clock port gets a buffer beside its
+pin. Last, delay is added at the highest tree cell whose whole subtree is
+early, until every register arrives within a step (about 30 ps at SS) of the
+latest one and every SRAM 25 ps ahead of it. The lead makes the SRAM capture
+before the registers that drive its inputs launch, which saves hold buffers,
+and costs nothing on those paths, which have most of the period to spare.
+
+The clock targets are given below. The skew target equals the window that
+sign-off allows the port registers around the mean arrival (5% of the
+period), so every register, not only those at the ports, stands within it.
+Skew is the spread of the late arrivals at the flip-flops and SRAM clock pins.
+A clock gate's clock pin is part of the tree and arrives one gate and one
+subtree ahead of its flip-flops by construction, so it is left out of the
+skew, and its enable is timed by the clock-gating check.
+
+=================================== ============================== ================
+Item                                Limit                          Checked at
+=================================== ============================== ================
+Skew of ``core_clk``                47 ps                          SS, ``func``
+Slew at every pin of the tree       60 ps                          every corner and mode
+=================================== ============================== ================
+
+``make clock-report`` measures both on the routed layout with sign-off's
+parasitics, one session for each corner and mode, and fails above either.
 
 Scan
 ----
