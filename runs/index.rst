@@ -12,7 +12,9 @@ are the flow's own, at the slow corner (setup) and both corners (hold) with
 global-route parasitics. R07 is the first complete sign-off on that outline;
 its DRC column counts the router's violations. R07e is one ECO round on
 R07's routed database (``runs/r07e_eco/record.rst``). R08 and R09 stopped before
-routing (``runs/r08_r09_macro_gap/record.rst``). Timing is at
+routing (``runs/r08_r09_macro_gap/record.rst``). R10a and R10b are the
+floorplan candidates P and R, and R10c is candidate P through the planned
+clock tree (``runs/r10_floorplan_candidates/record.rst``). Timing is at
 SS for setup and FF for hold, in ps. Area is the placed standard-cell area. R01 and R04 are
 synthesis and placement studies of the RTL, the others runs of the flow on the
 committed RTL.
@@ -32,4 +34,7 @@ R07    base       sign-off    -13.4     -24.1     -23.0     0          9       7
 R07e   base       sign-off    -2.9      -2.9      -67.1     \-         9       7,331
 R08    base       tree        stopped   \-        \-        \-         \-      \-
 R09    base       global rt.  stopped   \-        \-        \-         \-      \-
+R10a   base       global rt.  +3.9      0         -56.7     0          \-      \-
+R10b   base       tree        stopped   \-        \-        \-         \-      \-
+R10c   base       tree        -1.9      \-        -11.1     \-         \-      \-
 ====== ========== =========== ========= ========= ========= ========== ======= =============

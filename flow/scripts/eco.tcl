@@ -11,14 +11,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # ============================================================================
-# Parasitics of the sign-off run
+# Parasitics
 # ============================================================================
 
-# Repair reads sign-off's own extraction of the start database, one file a
-# corner, so that its slack starts where sign-off left it. Sign-off names the
-# flow's slow and fast corners SS and FF.
+# The first round reads sign-off's own extraction of the start database, one
+# file a corner, so that its slack starts where sign-off left it. Later rounds
+# read the extraction of the patched layout (OpenRCX with the platform's
+# rules, the one set that ASAP7 has), so every fix is timed with the
+# parasitics of the wires that the round before rerouted.
 set spef_dir $::env(ECO_SPEF_DIR)
-foreach {corner name} {slow SS fast FF} {
+foreach {corner name} {slow SS typical TT fast FF} {
     set spef [file join $spef_dir $name.spef]
     if {![file readable $spef]} {
         error "eco.tcl: no parasitics $spef"
@@ -26,10 +28,23 @@ foreach {corner name} {slow SS fast FF} {
     read_spef -corner $corner $spef
 }
 set_propagated_clock [all_clocks]
-report_worst_slack -max
-report_worst_slack -min
 
-# Pins and places of every net before the repair
+proc eco_extract {round} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef [file join $::env(RESULTS_DIR) eco_round_$round.spef]
+    write_spef $spef
+    foreach corner {slow typical fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc eco_slacks {} {
+    return [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] \
+        [sta::worst_slack_cmd min] [sta::total_negative_slack_cmd min]]
+}
+
+# Pins and places of every net
 proc net_shape {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -37,202 +52,10 @@ proc net_shape {net} {
     }
     return [lsort $pins]
 }
-set masters [dict create]
-set locations [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    dict set locations [$inst getName] [$inst getLocation]
-}
-set before [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set before [$net getName] [net_shape $net]
-    }
-}
 
-# ============================================================================
-# Repair
-# ============================================================================
-
-remove_fillers
-global_route -start_incremental
-
-repair_design_helper
-
-# ============================================================================
-# Clock pins over the slew limit
-# ============================================================================
-
-# Sign-off limits the slew at every register and SRAM clock pin to 60 ps at
-# TT. Where the tree's legalization put a leaf buffer far
-# from its sinks (R07: a leaf of the twiddle loader's write-data gate 30 um
-# east of its 15 flip-flops, across set A), those sinks saw 99 ps. Every sink
-# pin of the clock network whose slew at the slow corner, from sign-off's
-# extraction, is above ECO_CLOCK_SLEW_PS (default 58 ps; TT slews ran 4% below
-# SS in R07) is grouped with the others of its net within 15 um, and each
-# group gets a BUFx12 of its own at its centre. The tree cells' own pins are
-# no sinks and are left as they are.
-set clock_slew_ps [expr {[info exists ::env(ECO_CLOCK_SLEW_PS)] ? $::env(ECO_CLOCK_SLEW_PS) : 58.0}]
-proc eco_clock_nets {port} {
-    set nets [list [get_nets $port]]
-    set seen {}
-    set found {}
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        set name [get_full_name $net]
-        if {$name in $seen} {
-            continue
-        }
-        lappend seen $name
-        lappend found $net
-        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-            set master [get_property [get_cells -of_objects $pin] ref_name]
-            if {[regexp {^(BUF|INV|CKINV|ICG)} $master] && [get_property $pin lib_pin_name] in {A CLK}} {
-                foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
-                    set next [get_nets -quiet -of_objects $output]
-                    if {$next ne "" && $next ne "NULL"} {
-                        lappend nets $next
-                    }
-                }
-            }
-        }
-    }
-    return $found
-}
-set index 0
-set span [ord::microns_to_dbu 15.0]
-foreach port {core_clk fab_clk} {
-    foreach net [eco_clock_nets $port] {
-        set slow {}
-        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-            set master [get_property [get_cells -of_objects $pin] ref_name]
-            if {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
-                continue
-            }
-            if {[get_property $pin slew_max_rise] > $clock_slew_ps} {
-                lappend slow $pin
-            }
-        }
-        # Greedy groups: each pin joins the first group whose first pin is
-        # within 15 um in x and y
-        set groups {}
-        foreach pin $slow {
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            lassign [$inst getLocation] x y
-            set placed 0
-            for {set g 0} {$g < [llength $groups]} {incr g} {
-                lassign [lindex $groups $g] gx gy members
-                if {abs($x - $gx) <= $span && abs($y - $gy) <= $span} {
-                    lset groups $g [list $gx $gy [concat $members [list [list $pin $x $y]]]]
-                    set placed 1
-                    break
-                }
-            }
-            if {!$placed} {
-                lappend groups [list $x $y [list [list $pin $x $y]]]
-            }
-        }
-        foreach group $groups {
-            set members [lindex $group 2]
-            set pins {}
-            set sum_x 0
-            set sum_y 0
-            foreach member $members {
-                lassign $member pin x y
-                lappend pins $pin
-                incr sum_x $x
-                incr sum_y $y
-            }
-            set count [llength $members]
-            set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
-            insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location $location \
-                -buffer_name eco_clkbuf_$index -net_name eco_clknet_$index
-            puts "ECO: $count clock pins of [get_full_name $net] above $clock_slew_ps ps on eco_clkbuf_$index"
-            incr index
-        }
-    }
-}
-puts "ECO: $index clock buffers for slow clock pins"
-
-# ============================================================================
-# Timing
-# ============================================================================
-
-# Small margins keep the patch small. R07 missed hold at 55 endpoints by up
-# to 23 ps at FF (SRAM write-data pins first) and at 7 endpoints by up to
-# 5 ps at TT, a corner that this session does not load; the hold margin of
-# 8 ps at FF is to cover those.
-repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin 8 -verbose
-
-# Only new and resized cells move in legalization
-set held {}
-set held_names [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-        dict set held_names $name 1
-    }
-}
-# Where the held cells leave no site within reach (R07: the west strip, for
-# 5 of 340 new cells, DPL-0036), the legalization runs again with every cell
-# free to move; the nets of the cells that it moves are routed again below.
-if {[catch {detailed_placement} message]} {
-    puts "ECO: legalization with held cells failed ($message); every cell may move"
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-    set held {}
-    set held_names [dict create]
-    detailed_placement -max_displacement {60 90}
-}
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Old wires of every net whose pins changed or moved, and of every net on a
-# cell beside a new, resized or moved one. The router found no access point
-# on such a neighbour's pin (DRT-1231) when only the changed nets were
-# destroyed, since the new cells stand where its old wires reached the pin.
-set changed_nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_shape $net]} {
-        lappend changed_nets $net
-    }
-}
-set bin [ord::microns_to_dbu 5.0]
-set bins [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
-}
-# New, resized and moved cells
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_WELLTAP}} {
-        continue
-    }
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [dict get $locations $name] eq [$inst getLocation]} {
-        continue
-    }
-    lappend touched $inst
-}
 # Signal nets on the given cells and on every cell within reach (um) of them
 proc nets_near {insts reach_um} {
-    upvar #0 bins bins bin bin
+    set block [ord::get_db_block]
     set reach [ord::microns_to_dbu $reach_um]
     set found {}
     foreach inst $insts {
@@ -241,12 +64,12 @@ proc nets_near {insts reach_um} {
         set x1 [expr {[$box xMax] + $reach}]
         set y0 [expr {[$box yMin] - $reach}]
         set y1 [expr {[$box yMax] + $reach}]
-        for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
-            for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
-                if {![dict exists $bins "$bx,$by"]} {
+        for {set bx [expr {$x0 / $::eco_bin - 1}]} {$bx <= $x1 / $::eco_bin} {incr bx} {
+            for {set by [expr {$y0 / $::eco_bin - 1}]} {$by <= $y1 / $::eco_bin} {incr by} {
+                if {![dict exists $::eco_bins "$bx,$by"]} {
                     continue
                 }
-                foreach other [dict get $bins "$bx,$by"] {
+                foreach other [dict get $::eco_bins "$bx,$by"] {
                     set area [$other getBBox]
                     if {[$area xMax] < $x0 || [$area xMin] > $x1 || [$area yMax] < $y0 || [$area yMin] > $y1} {
                         continue
@@ -263,31 +86,14 @@ proc nets_near {insts reach_um} {
     }
     return [lsort -unique $found]
 }
-# R07's ECO stopped with DRT-1231 on a flip-flop's SE pin with the
-# neighbours' nets taken within 1 um; the reach is now 3 um
-set neighbour_nets [nets_near $touched 3.0]
-set rerouted 0
-foreach net [lsort -unique [concat $changed_nets $neighbour_nets]] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-}
-puts "ECO: [llength $touched] new, resized or moved cells, [llength $changed_nets] changed nets, $rerouted nets to route again"
-
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# ============================================================================
-# Detailed route, fill and supplies
-# ============================================================================
 
 # A pin left without an access point (DRT-1231) stops the router. The pins
 # that it names in this session's log get the wires of the nets on their
 # cells and within 3 um destroyed, and the route runs again, at most three
-# more times. R07e's route needed no retry, so this path has not run yet.
-proc eco_route {} {
+# more times.
+proc eco_route {round} {
     detailed_route \
-        -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+        -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt \
         -droute_end_iter 64 \
         -verbose 1
 }
@@ -304,28 +110,174 @@ proc pins_without_access {} {
     }
     return [lsort -unique $pins]
 }
-set round 0
-while {[catch {eco_route} message]} {
-    incr round
-    set pins [pins_without_access]
-    if {$round > 3 || [llength $pins] == 0} {
-        error "eco.tcl: detailed route failed after $round rounds: $message"
+
+# ============================================================================
+# Rounds
+# ============================================================================
+
+# Each round repairs slew and capacitance, setup and hold on the parasitics of
+# the layout as it stands, legalizes only the cells it added or resized,
+# routes again every changed net and the nets beside the changed cells, and
+# extracts the result. The stage stops when a round changes no cell or gains
+# on neither setup nor hold, and writes what each round did to eco_rounds.txt.
+# Small margins keep the patch small.
+set rounds      [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+set setup_margin 3
+set hold_margin  3
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+set ::eco_bin [ord::microns_to_dbu 5.0]
+set summary [open [file join $::env(REPORTS_DIR) eco_rounds.txt] w]
+puts $summary [format "%-6s %10s %12s %10s %12s %8s %8s  %s" round setup_ps setup_tns_ps hold_ps hold_tns_ps cells nets note]
+lassign [eco_slacks] wns tns whs ths
+puts $summary [format "%-6s %10.1f %12.1f %10.1f %12.1f %8s %8s  %s" start [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] \
+    [sta::time_sta_ui $whs] [sta::time_sta_ui $ths] - - "sign-off parasitics"]
+flush $summary
+
+remove_fillers
+for {set round 1} {$round <= $rounds} {incr round} {
+    if {$wns >= 0 && $whs >= 0} {
+        puts $summary "stop: setup and hold met"
+        break
     }
-    set insts {}
-    foreach pin $pins {
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst ne "NULL"} {
-            lappend insts $inst
+
+    # State before the round
+    set masters [dict create]
+    set locations [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+        dict set locations [$inst getName] [$inst getLocation]
+    }
+    set before [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set before [$net getName] [net_shape $net]
         }
     }
-    set nets [nets_near $insts 3.0]
-    foreach net $nets {
+
+    # Repair
+    global_route -start_incremental
+    repair_design_helper
+    repair_timing -setup -setup_margin $setup_margin -verbose
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    set_dont_use $delay_cells
+
+    # Only new and resized cells move in legalization. Where the held cells
+    # leave no site within reach, the legalization runs again with every cell
+    # free, and the nets of what it moves are routed again below.
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    if {[catch {detailed_placement} message]} {
+        puts "ECO: round $round legalization with held cells failed ($message); every cell may move"
+        foreach inst $held {
+            $inst setPlacementStatus PLACED
+        }
+        set held {}
+        detailed_placement -max_displacement {60 90}
+    }
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # New, resized and moved cells, and the nets to route again: every net
+    # whose pins changed or moved, and every net on a cell within 3 um of a
+    # changed one, since new cells stand where the old wires reached those
+    # pins (DRT-1231 on a neighbour's pin otherwise)
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_WELLTAP}} {
+            continue
+        }
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+            && [dict get $locations $name] eq [$inst getLocation]} {
+            continue
+        }
+        lappend touched $inst
+    }
+    if {[llength $touched] == 0} {
+        global_route -end_incremental
+        puts $summary "stop: round $round changed no cell"
+        break
+    }
+    set changed_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [net_shape $net]} {
+            lappend changed_nets $net
+        }
+    }
+    set ::eco_bins [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            dict lappend ::eco_bins "[expr {[$box xMin] / $::eco_bin}],[expr {[$box yMin] / $::eco_bin}]" $inst
+        }
+    }
+    set rerouted [lsort -unique [concat $changed_nets [nets_near $touched 3.0]]]
+    foreach net $rerouted {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "ECO: route round $round stopped on [llength $pins] pins without access; [llength $nets] nets destroyed"
+    puts "ECO: round $round, [llength $touched] new, resized or moved cells, [llength $changed_nets] changed nets, [llength $rerouted] nets to route again"
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+
+    # Detailed route, with retries on pins without access
+    set retry 0
+    while {[catch {eco_route $round} message]} {
+        incr retry
+        set pins [pins_without_access]
+        if {$retry > 3 || [llength $pins] == 0} {
+            error "eco.tcl: detailed route of round $round failed after $retry tries: $message"
+        }
+        set insts {}
+        foreach pin $pins {
+            set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+            if {$inst ne "NULL"} {
+                lappend insts $inst
+            }
+        }
+        set nets [nets_near $insts 3.0]
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "ECO: round $round route stopped on [llength $pins] pins without access; [llength $nets] nets destroyed"
+    }
+
+    # Extraction of the patched layout, and the slack that it gives
+    eco_extract $round
+    lassign [eco_slacks] new_wns new_tns new_whs new_ths
+    puts $summary [format "%-6s %10.1f %12.1f %10.1f %12.1f %8d %8d  %s" $round [sta::time_sta_ui $new_wns] \
+        [sta::time_sta_ui $new_tns] [sta::time_sta_ui $new_whs] [sta::time_sta_ui $new_ths] [llength $touched] \
+        [llength $rerouted] "OpenRCX parasitics"]
+    flush $summary
+    # A round gains when the negative slack of setup and hold together
+    # shrinks; one that trades hold for setup, or the reverse, does not
+    set gained [expr {$new_tns + $new_ths > $tns + $ths + 1e-13}]
+    set wns $new_wns
+    set tns $new_tns
+    set whs $new_whs
+    set ths $new_ths
+    if {!$gained} {
+        puts $summary "stop: round $round gained on neither setup nor hold"
+        break
+    }
 }
+close $summary
 
 filler_placement $::env(FILL_CELLS)
 global_connect
