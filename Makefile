@@ -17,7 +17,7 @@ BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(r.replace(' ', '
 EXTRA      := $(shell $(PYTHON) -c "import tomllib; b = tomllib.load(open('$(SIGNOFF)', 'rb'))['extra_bench'][0]; print(b['top'], *b['files'])" 2>/dev/null)
 EXTRA_RUNS := $(shell $(PYTHON) -c "import tomllib; b = tomllib.load(open('$(SIGNOFF)', 'rb'))['extra_bench'][0]; print(' '.join(r.replace(' ', ',') for r in b['plusargs']))" 2>/dev/null)
 
-.PHONY: signoff signoff-eco bumps-check clock-report scan-check four-state-check help test ci cases cases-check model-check bench lint design-check early signoff-function clean-bench
+.PHONY: signoff signoff-eco bumps-check clock-report scan-check four-state-check help test ci cases cases-check model-check bench design-check early signoff-function clean-bench
 
 help:
 	@echo "make test         what CI runs: lock, design, bench, cases, flow to placement, early sign-off, floorplan check"
