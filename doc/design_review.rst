@@ -93,3 +93,79 @@ The findings are given below.
      - high
      - The static IR drop is judged at the worst bump offset in x and y, and the covered offsets are stated in the integration notes.
      - sign-off ``ir`` at the worst offset (run R03: 1.43% on VDD with 6 bumps a rail)
+
+Floorplan from the data flow
+============================
+
+The floorplan and clock plan were reviewed again when the macros moved after
+RTL freeze (specification, section Physical plan), from the requirements and
+the specification alone, with the kit's LEF and Liberty for layer pitches,
+pin shapes and cell delays. The reviewer found no fault in the width sum, the
+column heights, the macro spacing, the pin edges and layers, the wire crossing
+a column pair (about 5 ps at SS over 25.08 um on M6), the port budgets, or the
+SRAM read and write paths with the lead at SS. The findings are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - Candidate P's east strip (18.5 um) was 69% to 79% full after the tree. With revision final's rotator (541 to 588 um2 after scan, tree and repair) a 21 um strip lands at 79% to 83%, its fullest third near 85%, against the target of 75%.
+     - high
+     - The east strip is sized from the rotator's area, 22.5 um, and the width comes from the engine strip, whose fullest third then stands near 75%.
+     - the strip report of revision base after the tree, and revision final's placement
+   * - DR-15
+     - The west strip's north third stood at 80% in candidate P, above the target, and two more AHB registers of revision final go there.
+     - moderate
+     - The west strip is widened by 0.5 um and the north block above the twiddle column takes the AHB slave's overflow. The 2.5 um added to the east strip came from the engine strip, which the specification now says.
+     - the strip report after the tree (``flow/scripts/strip_report.tcl``)
+   * - DR-16
+     - An SRAM lead of 25 ps inside a skew target of 47 ps leaves a window of 22 ps, smaller than the balancing step of about 30 ps, so an SRAM lands either over the skew target or short of its lead.
+     - moderate
+     - The lead is 10 ps, and the balancing rounds each count to the nearest step, so an SRAM lands within half a step of its target and inside the skew target.
+     - ``make clock-report`` (skew of the flip-flops and SRAMs at SS)
+   * - DR-17
+     - The lead is set at SS and shrinks to about 0.6 of itself at FF, and it is counted from the latest register, not from the SRAM's own drivers, so the SRAM inputs still need hold buffers.
+     - low
+     - None in the plan. Hold repair after the tree and after global route covers the SRAM inputs at every corner, and the lead only lowers their number.
+     - sign-off ``slack`` hold at FF and TT
+   * - DR-18
+     - The SRAM clock pin takes 25 fF, so a buffer smaller than BUFx12 beside it gives 65 ps to 145 ps of slew at SS, and the split step cannot act on a net with one load.
+     - moderate
+     - The buffer beside each SRAM clock pin is a BUFx12 (31 ps to 41 ps at SS), as the specification now states.
+     - ``make clock-report`` (slew at every pin of the tree)
+   * - DR-19
+     - With one rail's bumps every 50 um, the fewest bumps over the slice occur over a 20 um range of x offsets, and the worst alignment for the west macros (x = 49.9 um) differs from that for the east macros (x = 30 um).
+     - moderate
+     - Open. Sign-off judges one alignment (``bumps.tcl``). The drop at that alignment (R07: 2.14% on VDD) leaves 0.86% of the 3% limit, and the other end of the range has not been run.
+     - not yet covered: a second ``ir`` run at the other end of the range
+   * - DR-20
+     - The text said that every memory stands between its writer and its reader, but u_tf is written and read by the engine and u_ir's writer and reader both sit east of it.
+     - low
+     - The specification now states the rule for the memories that have a writer and a reader in different strips.
+     - review of the specification
+   * - DR-21
+     - The M5 straps of the power grid take a signal layer, against signals on M1 to M7 and power on M8 and M9.
+     - low
+     - The straps stay, with the reason in the specification: the macros' supply pins are on M4 and the rails on M1 and M2, and M5 is the lowest layer that crosses both.
+     - the floorplan check (supply layers above M7 are power only)
+   * - DR-22
+     - The positions and layers of the east, scan, clock and reset pins are not written down, yet every pin is frozen between the revisions.
+     - low
+     - The listing of every pin (name, edge, layer, position, size) is written by ``checks/pin_compare.tcl`` and committed with the routed run.
+     - the pin comparison of the two revisions
+   * - DR-23
+     - The SRAM clocks are not gated in scan shift, and the wrappers' enable flip-flops shift arbitrary data, so scan shift can overwrite the twiddle table.
+     - low
+     - The specification states that the twiddle table must be loaded again after a scan test.
+     - integration notes
+   * - DR-24
+     - The first cut recomputes to 42.2%, not 42.6%, and the skew target was said to equal the port window, which allows 47 ps either side of the mean.
+     - low
+     - Both corrected in the specification.
+     - review of the specification

@@ -565,9 +565,10 @@ the starting utilization of the outline rose from 52.0% to 52.1%.
 Floorplan
 ---------
 
-The floorplan follows the data flow from west to east. Every memory stands
-between its writer and its reader, and every macro that the engine reads or
-writes in a pass faces the engine strip or a strip next to it. The sets, which
+The floorplan follows the data flow from west to east. A memory whose writer
+and reader sit in different strips stands between them, and every macro that
+the engine reads or writes in a pass faces the engine strip or a strip next to
+it. The sets, which
 the engine reads and writes in every cycle, face the engine strip. The input
 ring faces the west strip, where the ingress writes it. The tap staging memory
 and the twiddle table face the west strip too, where the tap writer and the
@@ -583,14 +584,14 @@ The columns and strips are given below from west to east.
 Column or strip     Contents                                         Width (um)
 =================== ================================================ ============
 Input column        u_ir0, u_ir1, pins east, on the west core edge   16.72
-West strip          port registers, ingress, tap writer, AHB slave,  10.80
+West strip          port registers, ingress, tap writer, AHB slave,  11.30
                     twiddle loader, input transpose, twiddle path
 Twiddle column      u_ts, u_tw, pins west, back to back with set A   16.72
 Set A               u_ws_a_bank0 to 3, pins east                     8.36
-Engine strip        engine datapath and sequencer                    31.24
+Engine strip        engine datapath and sequencer                    28.24
 Set B               u_ws_b_bank0 to 3, pins west                     8.36
 Output column       u_tf, u_or, pins east, back to back with set B   16.72
-East strip          egress, output registers, transfer function      21.00
+East strip          egress, output registers, transfer function      22.50
                     ports, room for the rotator
 Total                                                                129.92
 =================== ================================================ ============
@@ -603,10 +604,13 @@ the strips had after the clock tree and its hold repair, as measured by
 u_ts in the output column, the north third of the west strip was 79% full
 (92% to 99% in its fullest bins), the engine strip 61% and the east strip 70%,
 and 900 nets crossed the twiddle column. With this plan (candidate P at the
-same stage, 18.5 um east strip) 411 nets crossed it and the thirds of the west
-strip stood at 52%, 58% and 80%, those of the engine strip at 56% to 65% and
-those of the east strip at 69% to 79%. The east strip was then widened from
-18.5 um to 21 um, because revision final adds about 4,000 cells there. The
+same stage, 10.8 um west, 33.74 um engine and 18.5 um east strip) 411 nets crossed it
+and the thirds of the west strip stood at 52%, 58% and 80%, those of the
+engine strip at 56% to 65% and those of the east strip at 69% to 79%. Revision
+final adds about 4,000 cells (541 um2 to 588 um2 after scan, tree and repair)
+to the east strip, and two AHB registers to the north of the west strip, so
+the east strip was widened to 22.5 um and the west strip to 11.3 um, both at
+the cost of the engine strip, whose fullest third then stands near 75%. The
 density target after the tree is about 75% in every strip, and in the east
 strip for revision final. The record of the candidates is
 ``runs/r10_floorplan_candidates/record.rst``.
@@ -619,7 +623,7 @@ the columns.
 The outline was fixed at RTL freeze at 52% starting utilization, defined as
 the synthesized netlist's standard-cell area over the core area outside the
 macro footprints. The first cut (137.43 um by 178.74 um, with a band of 7 um
-above columns stacked on a 2.16 um grid) gave 42.6%, and 52% at 1.3:1 allows a
+above columns stacked on a 2.16 um grid) gave 42.2%, and 52% at 1.3:1 allows a
 core at most 169 um tall, so the columns were re-stacked to 168 um and the
 band was given up. For the frozen base netlist (standard-cell area
 5,923.2 um2, macro area 10,533.6 um2) the outline is given below. Every
@@ -639,7 +643,8 @@ Power grid
 
 Signals use M1 to M7, and M8 and M9 carry power only. The grid has M1 and M2
 rails, M5 straps that also reach the macros' M4 supply pins, and an M8 and M9
-mesh. The slice is fed from the chip's flip-chip bumps, with VDD and VSS bumps
+mesh. The M5 straps take part of a signal layer, because M5 is the lowest layer
+that crosses both the rails and the macros' supply pins. The slice is fed from the chip's flip-chip bumps, with VDD and VSS bumps
 every 50 um for each rail, staggered. Each bump is modelled as a 16 um pad with
 source points along the M9 straps under it, and at least two straps of each
 rail lie under every pad. The static IR drop is at most 3% on each rail with
@@ -663,18 +668,23 @@ around the kit's ICG cell, whose test enable is ``scan_en``.
 The tree is built in four steps (``flow/scripts/cts_repair.tcl`` and
 ``cts_balance.tcl``). The tree builder first gives the registers and each
 clock gate's registers a clustered tree of their own. Each SRAM clock pin then
-hangs on the net that clocks its write-data gate, through a buffer beside the
-pin. Every tree net whose slowest load sees more than 45 ps at SS is split in
+hangs on the net that clocks its write-data gate, through a BUFx12 beside the
+pin (the clock pin takes 25 fF, and smaller buffers give 65 ps to 145 ps of
+slew there at SS). Every tree net whose slowest load sees more than 45 ps at SS is split in
 two halves with a buffer each, and each clock port gets a buffer beside its
 pin. Last, delay is added at the highest tree cell whose whole subtree is
 early, until every register arrives within a step (about 30 ps at SS) of the
-latest one and every SRAM 25 ps ahead of it. The lead makes the SRAM capture
-before the registers that drive its inputs launch, which saves hold buffers,
-and costs nothing on those paths, which have most of the period to spare.
+latest one and every SRAM 10 ps ahead of it. Each round counts its buffers to
+the nearest step, so an SRAM lands within half a step of its target and inside
+the skew target. The lead makes the SRAM capture before the registers that
+drive its inputs launch, which saves hold buffers, and costs nothing on those
+paths, which have most of the period to spare. Hold repair covers the rest of
+the SRAM inputs, because the lead shrinks to about 0.6 of itself at FF.
 
-The clock targets are given below. The skew target equals the window that
-sign-off allows the port registers around the mean arrival (5% of the
-period), so every register, not only those at the ports, stands within it.
+The clock targets are given below. Sign-off allows the registers on port
+paths 5% of the period (47 ps) either side of the mean arrival. The skew
+target takes the same 47 ps as the whole spread, so every register, not only
+those at the ports, stands within half of that window of the mean.
 Skew is the spread of the late arrivals at the flip-flops and SRAM clock pins.
 A clock gate's clock pin is part of the tree and arrives one gate and one
 subtree ahead of its flip-flops by construction, so it is left out of the
@@ -702,6 +712,10 @@ synchronizer stay together and in order in a chain, and each later stage
 shifts from its own D input, so a first stage drives only its second stage and
 no chain ends on it. The kit's scan flip-flop has only an inverted output, so
 each stage inverts.
+
+The SRAM clocks are not gated in ``shift`` mode, and the wrappers' enable
+flip-flops shift whatever the chains hold, so a scan test can write every
+SRAM. The twiddle table must be loaded again after a scan test.
 
 The constraints find the first stages by their D-input fan-in. The swap builds
 each scan flip-flop as a new instance, so the constraints are read again after

@@ -10,13 +10,13 @@
 # section Floorplan).
 set ::floorplan_plan {
     input    column 16.72 MY {u_ir0 u_ir1}
-    west     strip  10.80
+    west     strip  11.30
     twiddle  column 16.72 R0 {u_ts u_tw}
     set_a    column  8.36 MY {u_ws_a_bank0 u_ws_a_bank1 u_ws_a_bank2 u_ws_a_bank3}
     engine   strip  *
     set_b    column  8.36 R0 {u_ws_b_bank0 u_ws_b_bank1 u_ws_b_bank2 u_ws_b_bank3}
     output   column 16.72 MY {u_tf u_or}
-    east     strip  21.00
+    east     strip  22.50
 }
 
 # Macros of a column stand one M4 pitch apart. The lowest pin of a macro

@@ -183,7 +183,7 @@ estimate_parasitics -placement
 # Latency balancing
 # ============================================================================
 
-set ::balance_sram_lead 25.0
+set ::balance_sram_lead 10.0
 source [file join [file dirname [info script]] cts_balance.tcl]
 
 # ============================================================================
