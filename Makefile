@@ -17,15 +17,14 @@ BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(r.replace(' ', '
 EXTRA      := $(shell $(PYTHON) -c "import tomllib; b = tomllib.load(open('$(SIGNOFF)', 'rb'))['extra_bench'][0]; print(b['top'], *b['files'])" 2>/dev/null)
 EXTRA_RUNS := $(shell $(PYTHON) -c "import tomllib; b = tomllib.load(open('$(SIGNOFF)', 'rb'))['extra_bench'][0]; print(' '.join(r.replace(' ', ',') for r in b['plusargs']))" 2>/dev/null)
 
-.PHONY: signoff signoff-eco bumps-check clock-report scan-check four-state-check help test ci cases cases-check model-check bench design-check early signoff-function clean-bench
+.PHONY: signoff bumps-check clock-report scan-check four-state-check help test ci cases cases-check model-check bench design-check early signoff-function clean-bench
 
 help:
 	@echo "make test         what CI runs: lock, design, bench, cases, flow to placement, early sign-off, floorplan check"
 	@echo "make bench        build the testbench and the RTL-only bench with Verilator and run every run"
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make synth | floorplan | place    flow stages (build/flow)"
-	@echo "make signoff      full rebuild and sign-off (hours)"
-	@echo "make signoff-eco  ECO on the routed database after make signoff, and its sign-off"
+	@echo "make signoff      full rebuild, ECO stage and sign-off (hours)"
 
 # ============================================================================
 # Model and cases
@@ -96,21 +95,22 @@ four-state-check:
 # Sign-off
 # ============================================================================
 
-# Full rebuild to GDS, the whole sign-off and the project's own checks (hours).
-# Every step runs even when one before it fails, and the target fails if any
-# did. The bump list that the sign-off configuration includes must be the one
+# Full rebuild to GDS, the ECO stage, the whole sign-off of the ECO's result
+# and the project's own checks (hours). Every step runs even when one before
+# it fails, and the target fails if any did. The bump list that the sign-off configuration includes must be the one
 # that the floorplan gives.
 SIGNOFF_OUT := $(BUILD)/signoff/seimas_fdc
+SIGNED      := $(ECO_RESULTS)
 OWN         := $(BUILD)/own-checks
 
-signoff: finish
+signoff: eco
 	@mkdir -p $(OWN); status=0; \
 	$(MAKE) --no-print-directory bumps-check || status=1; \
 	signoff run $(SIGNOFF) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
-	checks/scan_shift_sim $(RESULTS)/6_final.odb || status=1; \
-	checks/four_state_sim $(RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_CHECK_ODB=$(RESULTS)/6_final.odb || status=1; \
+	checks/scan_shift_sim $(SIGNED)/6_final.odb || status=1; \
+	checks/four_state_sim $(SIGNED)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_CHECK_ODB=$(SIGNED)/6_final.odb || status=1; \
 	echo "signoff: exit $$status (sign-off report $(SIGNOFF_OUT), own checks above)"; \
 	exit $$status
 
@@ -133,7 +133,7 @@ clock-report:
 	@mkdir -p $(OWN)/clocks; status=0; pids=""; \
 	for case in $(CLOCK_CASES); do \
 	    corner=$${case%.*}; mode=$${case#*.}; \
-	    CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	    CLOCK_ODB=$(SIGNED)/6_final.odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
 	    CLOCK_CORNER=$$corner SIGNOFF_MODE=$$mode CLOCK_REPORT=$(OWN)/clocks/$$case.txt PROJECT_DIR=$(CURDIR) \
 	    CLOCK_OVER=$(OWN)/clocks/$$case.over.txt CLOCK_SKEW_PS=$$(test $$case = SS.func && echo $(CLOCK_SKEW_PS)) \
 	    openroad -no_init -exit flow/scripts/clock_report.tcl > $(OWN)/clocks/$$case.log 2>&1 & pids="$$pids $$!"; \
@@ -143,13 +143,6 @@ clock-report:
 	    test -s $(OWN)/clocks/$$case.txt || { echo "clock-report: no report for $$case ($(OWN)/clocks/$$case.log)"; status=1; continue; }; \
 	    cat $(OWN)/clocks/$$case.txt; \
 	done; exit $$status
-
-# The scripted ECO on the routed database (flow stage eco, from sign-off's
-# parasitics of the base layout in $(SIGNOFF_OUT)), then the whole sign-off
-# of its result in a folder of its own
-signoff-eco: eco
-	signoff run $(SIGNOFF) -D results=build/flow/results/asap7/seimas_fdc/eco -j $(NUM_CORES) \
-	    --out $(BUILD)/signoff/seimas_fdc_eco
 
 signoff-function:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function

@@ -142,18 +142,17 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish | $(RESULTS)/5_route.odb
 # ECO
 # ============================================================================
 
-# The ECO starts from the final database and sign-off's parasitics of it, and
-# writes a variant of its own (eco). Sign-off reads that variant with
-# -D results=build/flow/results/asap7/seimas_fdc/eco.
+# The ECO stage starts from the final database and writes a variant of its
+# own (eco), which is the layout that make signoff signs. With setup and hold
+# met it changes nothing and only writes the variant.
 ECO_RESULTS  = $(WORK)/results/asap7/seimas_fdc/eco
-ECO_SPEF_DIR = $(PROJECT_DIR)/build/signoff/seimas_fdc/parasitics
 ECO_ORFS     = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco
 
 eco: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco | $(RESULTS)/6_final.gds
 	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    ECO_START=$(RESULTS)/6_final.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+	    ECO_START=$(RESULTS)/6_final.odb
 	$(ECO_ORFS) do-6_report do-gds
 
 # ============================================================================

@@ -6,11 +6,10 @@ include  = ["signoff/seimas_fdc.limits.toml", "signoff/seimas_fdc_bumps.toml"]
 design   = "design.json"
 patience = 4
 
-# The layout's results, and the synthesized netlist that it must equal. An
-# ECO variant (make signoff-eco) has a results folder of its own and keeps
-# the base netlist.
+# The layout is the ECO stage's result, which has a results folder of its
+# own, and the synthesized netlist that it must equal is the base flow's
 [vars]
-results = "build/flow/results/asap7/seimas_fdc/base"
+results = "build/flow/results/asap7/seimas_fdc/eco"
 netlist = "build/flow/results/asap7/seimas_fdc/base"
 
 [files]

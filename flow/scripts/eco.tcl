@@ -14,21 +14,9 @@ set block [ord::get_db_block]
 # Parasitics
 # ============================================================================
 
-# The first round reads sign-off's own extraction of the start database, one
-# file a corner, so that its slack starts where sign-off left it. Later rounds
-# read the extraction of the patched layout (OpenRCX with the platform's
-# rules, the one set that ASAP7 has), so every fix is timed with the
-# parasitics of the wires that the round before rerouted.
-set spef_dir $::env(ECO_SPEF_DIR)
-foreach {corner name} {slow SS typical TT fast FF} {
-    set spef [file join $spef_dir $name.spef]
-    if {![file readable $spef]} {
-        error "eco.tcl: no parasitics $spef"
-    }
-    read_spef -corner $corner $spef
-}
-set_propagated_clock [all_clocks]
-
+# Every round is timed with the parasitics of the layout as it stands: the
+# start database's, then those of the wires that each round rerouted, by
+# OpenRCX with the platform's rules (the one set that ASAP7 has).
 proc eco_extract {round} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -38,6 +26,9 @@ proc eco_extract {round} {
         read_spef -corner $corner $spef
     }
 }
+
+set_propagated_clock [all_clocks]
+eco_extract 0
 
 proc eco_slacks {} {
     return [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] \
@@ -130,7 +121,7 @@ set summary [open [file join $::env(REPORTS_DIR) eco_rounds.txt] w]
 puts $summary [format "%-6s %10s %12s %10s %12s %8s %8s  %s" round setup_ps setup_tns_ps hold_ps hold_tns_ps cells nets note]
 lassign [eco_slacks] wns tns whs ths
 puts $summary [format "%-6s %10.1f %12.1f %10.1f %12.1f %8s %8s  %s" start [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] \
-    [sta::time_sta_ui $whs] [sta::time_sta_ui $ths] - - "sign-off parasitics"]
+    [sta::time_sta_ui $whs] [sta::time_sta_ui $ths] - - "OpenRCX parasitics"]
 flush $summary
 
 remove_fillers
