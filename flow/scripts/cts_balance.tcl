@@ -110,7 +110,7 @@ proc balance_count {room} {
     if {$room <= $::balance_tolerance || $room >= 1e8} {
         return 0
     }
-    return [expr {int(floor($room / $::balance_step + 0.5))}]
+    return [expr {int(floor($room / $::balance_step + 0.3))}]
 }
 
 # Early sinks that share a net with later ones get a buffer of their own,
@@ -339,7 +339,9 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
 
     # The target stays at the first round's latest arrival. A new buffer loads
     # the net it hangs on, which delays that net's other sinks, and a target
-    # that followed them would climb from round to round.
+    # that followed them climbed by 10 ps a round (R07's placement). A step is
+    # counted where the room is at least 0.7 of it, so a subtree overshoots
+    # the target by at most 0.3 of a step.
     if {$round == 1} {
         set ::balance_target $latest
     }
