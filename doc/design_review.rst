@@ -117,7 +117,7 @@ SRAM read and write paths with the lead at SS. The findings are given below.
    * - DR-14
      - Candidate P's east strip (18.5 um) was 69% to 79% full after the tree. With revision final's rotator (541 to 588 um2 after scan, tree and repair) a 21 um strip lands at 79% to 83%, its fullest third near 85%, against the target of 75%.
      - high
-     - The east strip is sized from the rotator's area, 22.5 um, and the width comes from the engine strip, whose fullest third then stands near 75%.
+     - The east strip is sized from the rotator's area and R10's measured demand, 23.5 um (75% with the rotator), and the width comes from the engine strip (about 65% in revision base).
      - the strip report of revision base after the tree, and revision final's placement
    * - DR-15
      - The west strip's north third stood at 80% in candidate P, above the target, and two more AHB registers of revision final go there.

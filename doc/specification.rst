@@ -588,10 +588,10 @@ West strip          port registers, ingress, tap writer, AHB slave,  11.30
                     twiddle loader, input transpose, twiddle path
 Twiddle column      u_ts, u_tw, pins west, back to back with set A   16.72
 Set A               u_ws_a_bank0 to 3, pins east                     8.36
-Engine strip        engine datapath and sequencer                    28.24
+Engine strip        engine datapath and sequencer                    27.24
 Set B               u_ws_b_bank0 to 3, pins west                     8.36
 Output column       u_tf, u_or, pins east, back to back with set B   16.72
-East strip          egress, output registers, transfer function      22.50
+East strip          egress, output registers, transfer function      23.50
                     ports, room for the rotator
 Total                                                                129.92
 =================== ================================================ ============
@@ -609,8 +609,11 @@ and the thirds of the west strip stood at 52%, 58% and 80%, those of the
 engine strip at 56% to 65% and those of the east strip at 69% to 79%. Revision
 final adds about 4,000 cells (541 um2 to 588 um2 after scan, tree and repair)
 to the east strip, and two AHB registers to the north of the west strip, so
-the east strip was widened to 22.5 um and the west strip to 11.3 um, both at
-the cost of the engine strip, whose fullest third then stands near 75%. The
+the east strip was widened to 23.5 um and the west strip to 11.3 um, both at
+the cost of the engine strip. R10's tree stage (10.8 um west, 31.24 um engine
+and 21 um east) measured 2,427 um2 in the east strip and 3,008 um2 in the
+engine strip, so at these widths the east strip stands near 61% in revision
+base and 75% with the rotator, and the engine strip near 65%. The
 density target after the tree is about 75% in every strip, and in the east
 strip for revision final. The record of the candidates is
 ``runs/r10_floorplan_candidates/record.rst``.

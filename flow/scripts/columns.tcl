@@ -16,7 +16,7 @@ set ::floorplan_plan {
     engine   strip  *
     set_b    column  8.36 R0 {u_ws_b_bank0 u_ws_b_bank1 u_ws_b_bank2 u_ws_b_bank3}
     output   column 16.72 MY {u_tf u_or}
-    east     strip  22.50
+    east     strip  23.50
 }
 
 # Macros of a column stand one M4 pitch apart. The lowest pin of a macro
