@@ -117,16 +117,23 @@ on the lock, the design description, the testbench, coverage and mutants, takes 
 through synthesis, floorplan and placement, runs `signoff run --early` on the
 placed database, and holds the placed design to the floorplan and scan
 targets (`checks/floorplan_check.tcl`, `checks/place_check.tcl`). `make help`
-lists the other targets. `make signoff` rebuilds the design to GDS and runs
-the whole sign-off and the project's own checks: the bump list against the
-floorplan (`bumps-check`), insertion delay, skew and clock-pin slew of each
-clock at SS, TT and FF in both modes (`clock-report`), scan shift through
-every chain, a four-state reset simulation, and the floorplan check on the
-routed database (starting utilization, outline, pin edges and layers, supply
-and routing layers, SLVT share). Every step runs even when one before it
-fails, and the target fails if any did. It takes hours and runs outside CI.
-After it, `make signoff-eco` runs the ECO stage on the routed database with
-sign-off's parasitics and signs off the result (`build/signoff/seimas_fdc_eco`).
+lists the other targets. `make signoff` rebuilds the design to GDS, runs the
+ECO stage on the routed database, and runs the whole sign-off on the ECO
+stage's result and the project's own checks. The ECO stage repairs slew,
+setup and hold in rounds, each rerouting what it changed and timing the next
+fix with an OpenRCX extraction of the patched layout, and stops when setup and
+hold are met or a round gains nothing (its table is
+`build/flow/reports/asap7/seimas_fdc/eco/eco_rounds.txt`). The own checks
+are the bump list against the floorplan (`bumps-check`), insertion delay,
+skew and clock-pin slew of each clock at SS, TT and FF in both modes
+(`clock-report`, which fails above 47 ps of `core_clk` skew at SS in func or
+above 60 ps of slew at any pin of a tree), scan shift through every chain, a
+four-state reset simulation, and the floorplan check on the signed database
+(starting utilization, outline, macro orientation and gaps, pin edges and
+layers, full scan, supply and routing layers, SLVT share). Every step runs
+even when one before it fails, and the target fails if any did. It takes
+hours and runs outside CI. `checks/pin_compare.tcl` lists the pins of two
+databases and fails on any difference.
 
 ## Contents
 
