@@ -112,7 +112,7 @@ proc pins_without_access {} {
 # extracts the result. The stage stops when a round changes no cell or gains
 # on neither setup nor hold, and writes what each round did to eco_rounds.txt.
 # Small margins keep the patch small.
-set rounds      [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+set rounds      [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 set setup_margin 3
 set hold_margin  3
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
