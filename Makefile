@@ -17,7 +17,7 @@ BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(r.replace(' ', '
 EXTRA      := $(shell $(PYTHON) -c "import tomllib; b = tomllib.load(open('$(SIGNOFF)', 'rb'))['extra_bench'][0]; print(b['top'], *b['files'])" 2>/dev/null)
 EXTRA_RUNS := $(shell $(PYTHON) -c "import tomllib; b = tomllib.load(open('$(SIGNOFF)', 'rb'))['extra_bench'][0]; print(' '.join(r.replace(' ', ',') for r in b['plusargs']))" 2>/dev/null)
 
-.PHONY: signoff bumps-check clock-report scan-check four-state-check help test ci cases cases-check model-check bench design-check early signoff-function clean-bench
+.PHONY: views views-check signoff bumps-check clock-report scan-check four-state-check help test ci cases cases-check model-check bench design-check early signoff-function clean-bench
 
 help:
 	@echo "make test         what CI runs: lock, design, bench, cases, flow to placement, early sign-off, floorplan check"
@@ -25,6 +25,7 @@ help:
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make synth | floorplan | place    flow stages (build/flow)"
 	@echo "make signoff      full rebuild, ECO stage and sign-off (hours)"
+	@echo "make views        hand-off views of the signed database in build/views/REVISION, and their check"
 
 # ============================================================================
 # Model and cases
@@ -158,3 +159,79 @@ test:
 	test $$flow -eq 0 -a $$signoff -eq 0
 
 ci: test
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Views of a signed database for the chip, in build/views/REVISION. VIEWS_FROM
+# is the revision's results folder, by default the one that make signoff signs.
+REVISION     ?= base
+VIEWS_FROM   ?= $(SIGNED)
+VIEWS_DIR    ?= $(BUILD)/views/$(REVISION)
+VIEWS_ODB     = $(VIEWS_FROM)/6_final.odb
+VIEWS_STEM    = $(VIEWS_DIR)/seimas_fdc
+VIEW_CORNERS := SS TT FF
+VIEW_MODES   := func shift
+VIEW_FILES    = $(VIEWS_STEM).gds $(VIEWS_STEM).lef $(VIEWS_STEM).v \
+    $(VIEW_MODES:%=$(VIEWS_STEM)_%.sdc) $(VIEW_CORNERS:%=$(VIEWS_STEM)_%.spef) $(VIEW_CORNERS:%=$(VIEWS_STEM)_%.lib)
+
+# The outline and pin count of every revision (specification, section
+# Floorplan), 243 signal pins and VDD, VSS
+VIEWS_DIE_UM := 134.244 173.070
+VIEWS_PINS   := 245
+
+VIEW_ENV = FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(CURDIR) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+    VIEWS_DIE_UM="$(VIEWS_DIE_UM)" VIEWS_PINS=$(VIEWS_PINS)
+
+# $(call view,SETTINGS,LOG,FILES): one session of views.tcl, whose files are
+# removed when it fails
+define view
+	@mkdir -p $(VIEWS_DIR)/logs
+	$(1) $(VIEW_ENV) VIEWS_ODB=$(abspath $(VIEWS_ODB)) \
+	    openroad -no_init -threads 1 -exit flow/scripts/views.tcl > $(VIEWS_DIR)/logs/$(2).log 2>&1 || \
+	    { rm -f $(3); tail -5 $(VIEWS_DIR)/logs/$(2).log; exit 1; }
+endef
+
+views: $(VIEW_FILES)
+	@$(MAKE) --no-print-directory views-check
+
+# The signed database has no rule here, so that views never start the flow
+$(VIEWS_STEM).gds: $(VIEWS_ODB)
+	@mkdir -p $(VIEWS_DIR)
+	cp $(VIEWS_FROM)/6_final.gds $@
+
+$(VIEWS_STEM).lef $(VIEWS_STEM).v &: $(VIEWS_ODB) flow/scripts/views.tcl
+	$(call view,VIEW=abstract,abstract,$(VIEWS_STEM).lef $(VIEWS_STEM).v)
+
+$(VIEW_CORNERS:%=$(VIEWS_STEM)_%.spef) &: $(VIEWS_ODB) flow/scripts/views.tcl
+	$(call view,VIEW=parasitics,parasitics,$(VIEW_CORNERS:%=$(VIEWS_STEM)_%.spef))
+
+$(VIEWS_STEM)_%.sdc: $(VIEW_CORNERS:%=$(VIEWS_STEM)_%.spef) constraints/seimas_fdc.sdc flow/scripts/views.tcl
+	$(call view,VIEW=constraints SIGNOFF_MODE=$*,sdc_$*,$@)
+
+$(VIEWS_STEM)_%.lib: $(VIEWS_STEM)_%.spef $(VIEWS_STEM)_func.sdc flow/scripts/views.tcl
+	$(call view,VIEW=model VIEWS_CORNER=$*,model_$*,$@)
+
+# The abstract and the models in one session, then the netlist, parasitics
+# and constraints of each corner and mode, a corner at a time for each mode
+views-check:
+	@mkdir -p $(VIEWS_DIR)/logs; status=0; \
+	if cmp -s $(VIEWS_FROM)/6_final.gds $(VIEWS_STEM).gds; then \
+	    printf "%-4s %-18s %s\n" PASS gds "a copy of $(VIEWS_FROM)/6_final.gds"; \
+	else printf "%-4s %-18s %s\n" FAIL gds "not a copy of $(VIEWS_FROM)/6_final.gds"; status=1; fi; \
+	VIEWS_CASE=blocks $(VIEW_ENV) openroad -no_init -threads 1 -exit checks/views_check.tcl > $(VIEWS_DIR)/logs/check_blocks.log 2>&1 || status=1; \
+	for mode in $(VIEW_MODES); do \
+	    pids=""; \
+	    for corner in $(VIEW_CORNERS); do \
+	        VIEWS_CASE=$$corner.$$mode $(VIEW_ENV) sta -no_init -exit checks/views_check.tcl \
+	            > $(VIEWS_DIR)/logs/check_$$corner.$$mode.log 2>&1 & pids="$$pids $$!"; \
+	    done; \
+	    for pid in $$pids; do wait $$pid || status=1; done; \
+	done; \
+	for case in blocks $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=%.$(mode))); do \
+	    log=$(VIEWS_DIR)/logs/check_$$case.log; \
+	    grep -E '^(PASS|FAIL) ' $$log; \
+	    grep -q '^views_check: ' $$log || { printf "%-4s %-18s %s\n" FAIL $$case "session ended without a verdict ($$log)"; status=1; }; \
+	done; \
+	echo "views-check: exit $$status ($(VIEWS_DIR))"; exit $$status
