@@ -133,7 +133,11 @@ four-state reset simulation, and the floorplan check on the signed database
 layers, full scan, supply and routing layers, SLVT share). Every step runs
 even when one before it fails, and the target fails if any did. It takes
 hours and runs outside CI. `checks/pin_compare.tcl` lists the pins of two
-databases and fails on any difference.
+databases and fails on any difference. `make views` writes the hand-off views
+of the signed database (GDS, abstract LEF, netlist, Liberty models and SPEF at
+SS, TT and FF, SDC of func and shift) to `build/views/base` and reads each back
+with `checks/views_check.tcl`. `REVISION` and `VIEWS_FROM` name another
+revision and its results folder. The integration notes describe the views.
 
 ## Contents
 
@@ -144,7 +148,7 @@ databases and fails on any difference.
 | `model/`      | bit-exact reference model and case generator                    |
 | `tests/`      | generated cases and unit benches                                |
 | `constraints/`| SDC of modes func and shift                                     |
-| `flow/`       | flow settings and the project's floorplan, grid and scan hooks  |
+| `flow/`       | flow settings, the project's floorplan, grid and scan hooks, and the views script |
 | `checks/`     | the project's own checks                                        |
 | `signoff/`    | sign-off configuration, locked limits and open items            |
 | `doc/`        | specification, interface, integration notes and review          |
