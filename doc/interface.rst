@@ -124,12 +124,14 @@ Offset  Name        Access Fields
 0x014   TW_DATA1    RW     entry bits 63:32
 0x018   TW_DATA2    RW     entry bits 95:64
 0x01C   TW_DATA3    RW     entry bits 127:96, a write commits the entry
-0x020   ROT_STEP    \-     reserved for revision final (ERROR in base)
-0x024   ROT_CTRL    \-     reserved for revision final (ERROR in base)
+0x020   ROT_STEP    RW     31:0: rotator phase step (revision final, ERROR in base)
+0x024   ROT_CTRL    RW     0: ENABLE of the rotator (revision final, ERROR in base)
 ======= =========== ====== =========================================================
 
-All other offsets are unmapped. Every register resets to 0 on the fabric reset
-and keeps its value through a core reset.
+All other offsets are unmapped. In revision ``base`` the offsets 0x020 and
+0x024 are unmapped too, so every access to them gets an ERROR response. Every
+register resets to 0 on the fabric reset and keeps its value through a core
+reset.
 
 STATUS.IDLE is 1 when ``CTRL.ENABLE`` is 0, the core is idle and out of reset,
 and at least eight ``fab_clk`` cycles have passed since the last write to
@@ -181,6 +183,59 @@ Load procedure:
 3. For each entry *k* = 0 to 255, write ``TW_DATA0`` to ``TW_DATA3``.
 4. Set ``CTRL.ENABLE``.
 
+Rotator registers
+-----------------
+
+The rotator of revision ``final`` multiplies each output sample after the
+cross-fade by the phase of an accumulator that advances by ``ROT_STEP`` once
+per output sample (see the specification, section Revision final). Its
+registers are given below.
+
+=========== ===== ======= ==================================================
+Register    Bits  Reset   Function
+=========== ===== ======= ==================================================
+ROT_STEP    31:0  0       phase step per output sample, in 2\ :sup:`-32` turn
+ROT_CTRL    0     0       ENABLE: rotate the output samples
+=========== ===== ======= ==================================================
+
+A write to ``ROT_STEP`` gets an ERROR response and changes nothing when
+``ROT_CTRL.ENABLE`` is 1 in its data phase. An accepted write has no wait
+state. It does not change the output by itself, because the core takes the
+step only when it next sees ``ROT_CTRL.ENABLE`` set. Writes to ``ROT_CTRL``
+are always accepted.
+
+The core sees a new ``ROT_CTRL.ENABLE`` within 3 core cycles of the write's
+last edge. It takes each sample with the enable as seen in the cycle in which
+the sample enters the rotator, so the change falls between two output samples
+and no sample is partly affected. When the enable is set, the first sample
+taken with it, *m*\ :sub:`0`, has phase zero and sample *m* of the run is
+rotated by ((*m* - *m*\ :sub:`0`) · ``ROT_STEP``) mod 2\ :sup:`32`. When the
+enable is cleared, every later sample passes unchanged. Every sample transferred
+at or before the write's last edge keeps the old setting. At most five samples
+lie between the rotator's input and ``out_data``, so the change reaches at the
+latest the sixth sample transferred after the core saw it. A write in the
+middle of a block splits the block's output at that sample. The cross-fade and
+the block schedule do not change.
+
+To change the step of a running rotation, software clears
+``ROT_CTRL.ENABLE``, writes ``ROT_STEP`` and sets ``ROT_CTRL.ENABLE`` again.
+The phase restarts at zero at the first sample taken with the new enable,
+however short the disable was.
+
+The resets act on the rotator as given below.
+
+=================== ========================= ================================================
+Reset               Registers                 Phase
+=================== ========================= ================================================
+Core reset alone    kept                      Cleared. Output sample 0 of the new stream has
+                                              phase zero and, with ``ROT_CTRL.ENABLE`` set,
+                                              sample *m* is rotated by *m* · ``ROT_STEP``.
+Fabric reset alone  ``ROT_STEP`` and          Held at zero from the cycle in which the core
+                    ``ROT_CTRL`` cleared      sees the enable clear. Samples taken before that
+                                              are rotated with the old step, later samples pass
+                                              unchanged.
+=================== ========================= ================================================
+
 Ordering
 ========
 
@@ -206,6 +261,11 @@ Egress against I5 on the output ring            I5 has priority. The egress read
 Ingress against F1 on the input ring            F1 has priority. The ingress writes in the cycles F1 leaves
                                                 free. No accepted sample is lost; ``in_ready`` may fall.
 Tap writes against T1 on the tap staging        T1 reads in even cycles, the tap stage writes in odd cycles.
+AHB write to ROT_CTRL, which the core reads     The core sees the new ENABLE within 3 core cycles of the write's
+                                                last edge and applies it from the next sample to enter the
+                                                rotator. At most five samples are then past the rotator's input.
+ROT_STEP write against ROT_CTRL.ENABLE          ERROR when ENABLE is 1 in the data phase. The core copies
+                                                ``ROT_STEP`` only while it sees the enable clear.
 Read after write on AHB                         The read returns the written value.
 STATUS.TAP_ERROR set and cleared together       The set wins.
 Core reset in the middle of a stream transfer   Transfers at the first two edges after ``core_rst_n`` falls may

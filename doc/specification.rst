@@ -710,9 +710,153 @@ it and their exceptions bind to the new first stages.
 Revision final
 ==============
 
-Revision ``final`` adds a carrier-offset rotator after the cross-fade: a 32-bit
-phase accumulator stepped once per output sample by a programmed increment, a
-quarter-wave sine table in logic, a complex multiplier and two registers
-(``ROT_STEP`` and ``ROT_CTRL``, whose addresses are reserved in revision
-``base``). It is placed in the east strip. Its numerics are specified with the
-revision.
+Rotator
+-------
+
+Revision ``final`` adds a carrier-offset rotator after the cross-fade. It
+multiplies every output sample by exp(j 2π *φ* / 2\ :sup:`32`), where *φ* is a
+32-bit phase accumulator that advances by ``ROT_STEP`` once per output sample.
+It is programmed through ``ROT_STEP`` and ``ROT_CTRL``, whose addresses are
+reserved in revision ``base`` (interface specification, section Rotator
+registers). While the core sees ``ROT_CTRL.ENABLE`` clear, every sample passes
+unchanged, so the output is exactly that of revision ``base``. The rotator is
+placed in the east strip and changes no pin and not the outline.
+
+A positive step turns the output counterclockwise in the I/Q plane, so the
+carrier offset is ``ROT_STEP`` / 2\ :sup:`32` times the sample rate, with steps
+from 2\ :sup:`31` up read as negative. At 122.88 MS/s one step is 0.0286 Hz.
+
+Phase
+-----
+
+The rotator takes the samples in output order, each with the enable as the
+core sees it in the cycle that the sample enters the rotator. A sample taken
+with the enable set is rotated by the current *φ*, and *φ* then becomes (*φ* +
+``ROT_STEP``) mod 2\ :sup:`32`. A sample taken with the enable clear passes
+unchanged, and *φ* is zero in every cycle in which the core sees the enable
+clear. After a core reset *φ* is zero.
+
+A run of samples taken with the enable set, starting at output sample *m*\
+:sub:`0`, therefore has *φ*\ :sub:`m` = ((*m* - *m*\ :sub:`0`) · ``ROT_STEP``)
+mod 2\ :sup:`32`. The core holds the step that ``ROT_STEP`` had when the enable
+was set, because ``ROT_STEP`` cannot be written while ``ROT_CTRL.ENABLE`` is 1.
+
+Sine table
+----------
+
+The table index is the phase rounded to 4,096 steps a turn, and the table
+holds one quarter wave of the sine in 13-bit unsigned words with 1.0 = 4,096:
+
+::
+
+   k = ((φ + 2^19) mod 2^32) >> 20          (0 to 4,095)
+   q = k >> 10                              (quadrant, 0 to 3)
+   r = k mod 1,024
+   T[i] = round(4096 sin(π i / 2048))       (i = 0 to 1,024, words 0 to 4,096)
+
+No entry lies within 0.0005 of a rounding tie, so the table is the same in any
+double-precision arithmetic. The cosine and sine are read at *r* and mirrored
+into their quadrant. With *C* = *T*\ [1,024 - *r*] and *S* = *T*\ [*r*], they
+are given below.
+
+======== ================ ================
+*q*      *c*              *s*
+======== ================ ================
+0        *C*              *S*
+1        -*S*             *C*
+2        -*C*             -*S*
+3        *S*              -*C*
+======== ================ ================
+
+Product and saturation
+----------------------
+
+The rotated sample is rounded to the output scale and saturated:
+
+::
+
+   I' = saturate16((I * c - Q * s + 2^11) >> 12)
+   Q' = saturate16((I * s + Q * c + 2^11) >> 12)
+
+where >> is an arithmetic right shift (floor), every product and sum is exact,
+and saturate16 limits to [-32,768, 32,767]. At *φ* = 0 the table gives *c* =
+4,096 and *s* = 0, so the sample passes exactly. The largest gain of the
+table, the magnitude of (*c*, *s*) over 4,096, is 1.00015, so only a sample of
+magnitude above 32,762 can saturate, for example one with a component of
+-32,768 at *q* = 2.
+
+Pipeline and back-pressure
+--------------------------
+
+The rotator stands between the ramp stage of the egress and the output
+register, so it sees every sample after the cross-fade. It adds three stages,
+which advance with the egress stages and stall only while the output skid
+register is full. ``out_valid`` and ``out_ready`` therefore behave as in
+revision ``base``, and the latency from the output ring to ``out_data`` grows
+by three core cycles.
+
+The stages are given below.
+
+====== ==================================================================
+Stage  Function
+====== ==================================================================
+1      phase index, table reads and quadrant, Booth recoding of I and Q
+2      partial products of the four products and carry-save reduction
+3      carry-propagate sums, rounding and saturation
+====== ==================================================================
+
+Because *φ* advances once for each sample taken, and every sample taken
+leaves the port in order, *φ* advances once for each output sample
+transferred, however the output stalls. At most five samples lie between the
+rotator's input and ``out_data``: one in each stage, one in the output
+register and one in the skid register.
+
+Rotator accuracy
+----------------
+
+Three errors separate the output from the exact rotation of the input sample.
+The phase error comes from the index rounding and dominates. The table words
+and the output rounding add much less.
+
+* Phase. The index rounds *φ* to 2π / 4,096, so the phase error *ε* lies
+  within ±π / 4,096 rad. For a step that spreads *ε* evenly over that range,
+  its mean square is (2π / 4,096)\ :sup:`2` / 12, an SNR of 67.1 dB. The worst
+  steps are the odd multiples of 2\ :sup:`19` (half an index step), for which
+  *ε* alternates between 0 and π / 4,096. Its mean square is then (π /
+  4,096)\ :sup:`2` / 2, an SNR of 65.3 dB, and its alternating part, of
+  amplitude π / 8,192, is a line at half the sample rate from the carrier at
+  20 log10(π / 8,192) = -68.3 dBc. The constant part is a fixed phase offset
+  and no spur.
+* Table words. Each of *c* and *s* is within half an LSB (2\ :sup:`-13`) of
+  the exact value, a relative error power of 2 · 2\ :sup:`-24` / 12, which is
+  80.0 dB below the signal.
+* Output rounding. Each component adds 1/12 LSB\ :sup:`2`, 95 dB below a
+  carrier at -3 dBFS (amplitude 23,170).
+
+The rotator must meet the limits below, for a constant input sample of
+magnitude 23,170 and every ``ROT_STEP``, against the exact rotation by 2π *φ*
+/ 2\ :sup:`32`. The figures combine the errors above as powers.
+
+=================================== ============ =====================
+Item                                Limit        Derived
+=================================== ============ =====================
+SNR                                 65 dB        65.2 dB (worst step)
+Largest spur away from the carrier  -68 dBc      -68.3 dBc
+=================================== ============ =====================
+
+For typical steps the SNR is 66.9 dB. The slice's own accuracy at -12 dBFS
+is 59 dB (section `Accuracy`_), so the rotator lowers it by at most 1 dB.
+
+Registers and crossing
+----------------------
+
+``ROT_CTRL.ENABLE`` reaches the core through a two-flip-flop synchronizer
+(``u_sync_rotator_enable``), as ``CTRL.ENABLE`` does, which makes seven
+synchronizers in revision ``final``. ``ROT_STEP`` crosses as a held word. The
+core keeps a copy that follows ``ROT_STEP`` in every cycle in which the core
+sees the enable clear and holds while it sees the enable set. A write to
+``ROT_STEP`` is refused while ``ROT_CTRL.ENABLE`` is 1, so the held word has
+been stable for at least one ``fab_clk`` cycle when the synchronized enable
+rises, and the copy never changes under a running rotation. The copy has no
+reset and is loaded whenever the core sees the enable clear, which a fabric
+reset ensures.
