@@ -17,7 +17,7 @@ BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(r.replace(' ', '
 EXTRA      := $(shell $(PYTHON) -c "import tomllib; b = tomllib.load(open('$(SIGNOFF)', 'rb'))['extra_bench'][0]; print(b['top'], *b['files'])" 2>/dev/null)
 EXTRA_RUNS := $(shell $(PYTHON) -c "import tomllib; b = tomllib.load(open('$(SIGNOFF)', 'rb'))['extra_bench'][0]; print(' '.join(r.replace(' ', ',') for r in b['plusargs']))" 2>/dev/null)
 
-.PHONY: signoff signoff-eco bumps-check clock-report scan-check four-state-check help test ci cases cases-check model-check bench lint design-check early signoff-function clean-bench
+.PHONY: signoff signoff-eco bumps-check clock-report scan-check four-state-check help test ci cases cases-check model-check bench lint design-check early signoff-function clean-bench final-copy
 
 help:
 	@echo "make test         what CI runs: lock, design, bench, cases, flow to placement, early sign-off, floorplan check"
@@ -26,6 +26,7 @@ help:
 	@echo "make synth | floorplan | place    flow stages (build/flow)"
 	@echo "make signoff      full rebuild and sign-off (hours)"
 	@echo "make signoff-eco  ECO on the routed database after make signoff, and its sign-off"
+	@echo "make final-copy   revision final: a copy of the project in build/final with eco/*.patch applied"
 
 # ============================================================================
 # Model and cases
@@ -70,6 +71,30 @@ bench: $(BUILD)/bench/obj/bench $(BUILD)/bench/extra/bench
 
 clean-bench:
 	rm -rf $(BUILD)/bench
+
+# ============================================================================
+# Revision final
+# ============================================================================
+
+# Revision final is revision base with the patches of eco/ applied in name
+# order to a copy of the project, without build/, in build/final. The copy's
+# parent is a ceiling for git, so that git apply patches the copy as plain
+# files and never takes it for a folder of this repository, whose paths it
+# would skip.
+FINAL   := $(BUILD)/final
+PATCHES := $(sort $(wildcard eco/*.patch))
+
+final-copy:
+	@test -n "$(PATCHES)" || { echo "final-copy: no patch in eco/"; exit 1; }
+	rm -rf $(FINAL)
+	mkdir -p $(FINAL)
+	tar -c --exclude=./$(BUILD) --exclude=./.git . | tar -x -C $(FINAL)
+	@ceiling=$$(cd $(FINAL)/.. && pwd -P); \
+	for patch in $(abspath $(PATCHES)); do \
+	    (cd $(FINAL) && GIT_CEILING_DIRECTORIES=$$ceiling git apply $$patch) \
+	        || { echo "final-copy: $$patch does not apply"; exit 1; }; \
+	    echo "final-copy: applied $$patch"; \
+	done
 
 # ============================================================================
 # Flow stages
