@@ -860,3 +860,31 @@ been stable for at least one ``fab_clk`` cycle when the synchronized enable
 rises, and the copy never changes under a running rotation. The copy has no
 reset and is loaded whenever the core sees the enable clear, which a fabric
 reset ensures.
+
+Implementation
+--------------
+
+Revision ``final`` is revision ``base`` with the patches of ``eco/`` applied,
+which ``make final-copy`` does on a copy of the project in ``build/final``.
+The rotator is the module ``fdc_rotator`` inside the egress. Its four products
+are radix-4 Booth arrays of the recoded I and Q over the table words, reduced
+by carry-save adders and summed by Sklansky adders, as in the engine's
+multiplier. The table is kept in logic as two halves of the quarter wave, each
+read once at a folded address.
+
+The synthesized netlists of both revisions at the same base are compared
+below (``make synth``, SS, ideal clocks).
+
+=================================== ================ ================
+Item                                Revision base    Revision final
+=================================== ================ ================
+Cells                               42,011           46,946
+Standard-cell area                  5,934 um2        6,591 um2
+Starting utilization of the outline 52.1%            57.9%
+SLVT cells                          4,329            4,351
+Worst setup slack in the rotator    \-               +243 ps
+=================================== ================ ================
+
+The rotator takes 4,935 cells and 656 um2, more than the 4,000 cells for
+which the east strip was widened (section `Floorplan`_), so the density of
+the east strip is to be measured again with revision ``final``.

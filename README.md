@@ -31,8 +31,17 @@ violations at the joints of abutted macros, and the missing record
 (`runs/r07_first_signoff_52/record.rst`). The ECO stage (`make signoff-eco`)
 is meant to repair the timing and clock-pin misses on the routed database;
 its first complete round (R07e) traded them for worse hold and port skew
-(see Known weaknesses). Revision final is
-still to come.
+(see Known weaknesses).
+
+Revision final adds a carrier-offset rotator after the cross-fade
+(specification, section Revision final). It is kept as patches in `eco/`,
+which `make final-copy` applies to a copy of the project in `build/final`, so
+that the files of revision base stay as they are. Its RTL passes the
+rotator's unit bench (`tests/unit/run_rotator.sh` in the copy), and with the
+rotator disabled it passes revision base's testbench but for the check that
+0x020 answers ERROR. It synthesizes to 46,946 cells (57.9% starting
+utilization) and has not yet been taken through the floorplan or the
+sign-off.
 
 The targets and the measured results are given below.
 
@@ -141,4 +150,5 @@ sign-off's parasitics and signs off the result (`build/signoff/seimas_fdc_eco`).
 | `checks/`     | the project's own checks                                        |
 | `signoff/`    | sign-off configuration, locked limits and open items            |
 | `doc/`        | specification, interface, integration notes and review          |
+| `eco/`        | patches from revision base to revision final                    |
 | `runs/`       | run table and records                                           |
