@@ -266,10 +266,10 @@ index b7ed1f0..834edf0 100644
  
 diff --git a/rtl/fdc_rotator.sv b/rtl/fdc_rotator.sv
 new file mode 100644
-index 0000000..aa046be
+index 0000000..656104d
 --- /dev/null
 +++ b/rtl/fdc_rotator.sv
-@@ -0,0 +1,381 @@
+@@ -0,0 +1,383 @@
 +// ============================================================================
 +// fdc_rotator.sv  Carrier-offset rotator of the output samples
 +// ============================================================================
@@ -562,7 +562,9 @@ index 0000000..aa046be
 +                                                      input logic [COLUMNS-1:0] y,
 +                                                      input logic [COLUMNS-1:0] z);
 +    logic [COLUMNS-2:0] carry;
-+    carry = (x[COLUMNS-2:0] & y[COLUMNS-2:0]) | (x[COLUMNS-2:0] & z[COLUMNS-2:0]) | (y[COLUMNS-2:0] & z[COLUMNS-2:0]);
++    carry = (x[COLUMNS-2:0] & y[COLUMNS-2:0])
++          | (x[COLUMNS-2:0] & z[COLUMNS-2:0])
++          | (y[COLUMNS-2:0] & z[COLUMNS-2:0]);
 +    return {carry, 1'b0, x ^ y ^ z};
 +  endfunction
 +
