@@ -41,6 +41,13 @@ OUTPUT_OFFSET    = 25
 FORWARD_STRIDES  = (256, 64, 16, 4, 1)
 INVERSE_STRIDES  = (1, 4, 16, 64, 256)
 
+PHASE_MODULUS    = 1 << 32
+INDEX_SHIFT      = 20
+SINE_ENTRIES     = 1025
+SINE_ONE         = 1 << 12
+QUARTER          = 1024
+SPLIT_MARGIN     = 5
+
 REPOSITORY       = Path(__file__).resolve().parent.parent
 CASES_FOLDER     = REPOSITORY / "tests" / "cases"
 
@@ -423,10 +430,15 @@ class StreamResult:
     tap_error: bool
     blocks: list
     saturated: int
+    rotator_saturated: int = 0
 
 
-def run_stream(samples, beats, width=ENGINE_WIDTH, table=None):
-    """Samples as 32-bit words, beats as (data, last). Returns StreamResult."""
+def run_stream(samples, beats, width=ENGINE_WIDTH, table=None, rotation=None):
+    """Samples as 32-bit words, beats as (data, last). Returns StreamResult.
+
+    rotation None is revision base. For revision final it lists the rotator
+    settings as (first output sample, ROT_STEP), ROT_STEP None while the core
+    sees ROT_CTRL.ENABLE clear; see rotator_phases()."""
     twiddles = twiddle_fields(table if table is not None else twiddle_table())
     sets, tap_error = frame_taps(beats)
     sample_real, sample_imag = unpack_samples(samples)
@@ -470,7 +482,80 @@ def run_stream(samples, beats, width=ENGINE_WIDTH, table=None):
     else:
         real = np.zeros(0, dtype=np.int64)
         imag = np.zeros(0, dtype=np.int64)
-    return StreamResult(real, imag, tap_error, blocks, saturated)
+    rotator_saturated = 0
+    if rotation is not None:
+        real, imag, rotator_saturated = run_rotator(real, imag, rotation)
+    return StreamResult(real, imag, tap_error, blocks, saturated, rotator_saturated)
+
+
+# ----------------------------------------------------------------------------
+# Rotator of revision final
+# ----------------------------------------------------------------------------
+
+def sine_table():
+    return [round_half_away(SINE_ONE * math.sin(math.pi * i / 2048))
+            for i in range(SINE_ENTRIES)]
+
+
+SINE = np.array(sine_table(), dtype=np.int64)
+
+
+def rotator_coefficients(phases):
+    """c and s of the table for 32-bit phases."""
+    phases = np.asarray(phases, dtype=np.int64)
+    index = ((phases + (1 << (INDEX_SHIFT - 1))) % PHASE_MODULUS) >> INDEX_SHIFT
+    quadrant = index >> 10
+    offset = index % QUARTER
+    cosine = SINE[QUARTER - offset]
+    sine = SINE[offset]
+    c = np.choose(quadrant, (cosine, -sine, -cosine, sine))
+    s = np.choose(quadrant, (sine, cosine, -sine, -cosine))
+    return c, s
+
+
+def rotate(real, imag, phases):
+    """Rotated components and a mask of the samples that saturated."""
+    real = np.asarray(real, dtype=np.int64)
+    imag = np.asarray(imag, dtype=np.int64)
+    c, s = rotator_coefficients(phases)
+    half = 1 << 11
+    wide_real = (real * c - imag * s + half) >> 12
+    wide_imag = (real * s + imag * c + half) >> 12
+    out_real = np.clip(wide_real, -32768, 32767)
+    out_imag = np.clip(wide_imag, -32768, 32767)
+    return out_real, out_imag, (out_real != wide_real) | (out_imag != wide_imag)
+
+
+def rotator_phases(count, settings):
+    """Phase of each output sample and whether the rotator turns it.
+
+    settings are (first output sample, ROT_STEP) in increasing order of first
+    sample, ROT_STEP None for the enable clear. Each setting holds until the
+    next one, and a run with the enable set starts at phase zero, however
+    short the disable before it was."""
+    phases = np.zeros(count, dtype=np.int64)
+    turned = np.zeros(count, dtype=bool)
+    firsts = [first for first, _ in settings]
+    if firsts != sorted(firsts) or (firsts and firsts[0] < 0):
+        raise ValueError(f"rotator settings out of order: {firsts}")
+    for index, (first, step) in enumerate(settings):
+        end = settings[index + 1][0] if index + 1 < len(settings) else count
+        end = min(end, count)
+        if step is None or first >= end:
+            continue
+        if not 0 <= step < PHASE_MODULUS:
+            raise ValueError(f"ROT_STEP {step:#x} is not a 32-bit word")
+        phases[first:end] = (np.arange(end - first, dtype=np.int64) * step) % PHASE_MODULUS
+        turned[first:end] = True
+    return phases, turned
+
+
+def run_rotator(real, imag, settings):
+    """Output samples of revision final and the count that saturated."""
+    phases, turned = rotator_phases(len(real), settings)
+    out_real, out_imag, saturated = rotate(real, imag, phases)
+    return (np.where(turned, out_real, real), np.where(turned, out_imag, imag),
+            int((saturated & turned).sum()))
 
 
 # ----------------------------------------------------------------------------
@@ -777,8 +862,10 @@ def check_banks():
 
 
 def check_streams(cases_folder, snr_limit):
+    # the cases of revision final repeat the inputs of base's cases
     folder = Path(cases_folder)
-    cases = sorted(p for p in folder.iterdir() if (p / "input.hex").exists()) \
+    cases = sorted(p for p in folder.iterdir()
+                   if (p / "input.hex").exists() and not (p / "rotator.hex").exists()) \
         if folder.is_dir() else []
     if not cases:
         print(f"  (3) stream against convolution: no cases in {cases_folder}: FAIL")
@@ -816,6 +903,78 @@ def check_streams(cases_folder, snr_limit):
     return scale_ok and accuracy_ok
 
 
+def check_sine_table():
+    worst = 1.0
+    for i in range(SINE_ENTRIES):
+        value = SINE_ONE * math.sin(math.pi * i / 2048)
+        worst = min(worst, abs(value - math.floor(value) - 0.5))
+    table = sine_table()
+    shape_ok = (table[0] == 0 and table[-1] == SINE_ONE and len(table) == SINE_ENTRIES
+                and all(b >= a for a, b in zip(table, table[1:])))
+    c, s = rotator_coefficients(np.arange(4096, dtype=np.int64) << INDEX_SHIFT)
+    gain = float(np.sqrt(c * c + s * s).max()) / SINE_ONE
+
+    # a sample of magnitude 32,762 at every index and angle must not saturate
+    angles = np.linspace(0.0, 2.0 * np.pi, 256, endpoint=False)
+    real = np.round(32762 * np.cos(angles)).astype(np.int64)
+    imag = np.round(32762 * np.sin(angles)).astype(np.int64)
+    inside = np.hypot(real, imag) <= 32762
+    real, imag = real[inside], imag[inside]
+    saturated = 0
+    for index in range(4096):
+        _, _, mask = rotate(real, imag, np.full(real.size, index << INDEX_SHIFT))
+        saturated += int(mask.sum())
+    passthrough = rotate(np.array([32767, -32768]), np.array([-32768, 32767]),
+                         np.array([0, 0]))
+    exact = list(passthrough[0]) == [32767, -32768] and list(passthrough[1]) == [-32768, 32767]
+    ok = worst >= 0.0005 and shape_ok and gain <= 1.00015 and saturated == 0 and exact
+    print(f"  (7) rotator table: nearest rounding tie {worst:.4f}, words 0 to "
+          f"{table[-1]}, largest gain {gain:.6f}, saturated at 32,762: {saturated}, "
+          f"phase 0 exact: {'pass' if ok else 'FAIL'}")
+    return ok
+
+
+FLATTOP = (0.21557895, 0.41663158, 0.277263158, 0.083578947, 0.006947368)
+
+
+def rotator_error(step, count, amplitude=23170):
+    """SNR and largest spur away from the carrier (dBc) for a constant input."""
+    phases, _ = rotator_phases(count, [(0, step)])
+    real = np.full(count, amplitude, dtype=np.int64)
+    imag = np.zeros(count, dtype=np.int64)
+    out_real, out_imag, _ = rotate(real, imag, phases)
+    turn = np.exp(2j * np.pi * phases / PHASE_MODULUS)
+    exact = amplitude * turn
+    noise = float(np.sum(np.abs(out_real + 1j * out_imag - exact) ** 2))
+    snr = 10 * math.log10(np.sum(np.abs(exact) ** 2) / noise) if noise else math.inf
+
+    # Derotated by the exact phase, the carrier sits at DC and each spur at its
+    # distance from the carrier. The flat-top window reads a line between
+    # bins within 0.1 dB, and its main lobe is five bins wide on either side.
+    position = 2 * np.pi * np.arange(count) / count
+    window = sum((-1) ** k * a * np.cos(k * position) for k, a in enumerate(FLATTOP))
+    spectrum = np.abs(np.fft.fft((out_real + 1j * out_imag) / turn * window))
+    spur = 20 * math.log10(max(spectrum[6:count - 5].max(), 1e-300) / spectrum[0])
+    return snr, spur
+
+
+def check_rotator_accuracy(rng, count=16384):
+    half = 1 << (INDEX_SHIFT - 1)
+    worst_steps = [half, 3 * half, (1 << 31) - half, (1 << 31) + half, PHASE_MODULUS - half]
+    worst_steps += [int(rng.integers(0, 1 << 12)) * (1 << INDEX_SHIFT) + half for _ in range(4)]
+    typical_steps = [int(rng.integers(0, PHASE_MODULUS)) for _ in range(24)]
+    results = [(step, *rotator_error(step, count)) for step in worst_steps + typical_steps]
+    worst_snr = min(results, key=lambda item: item[1])
+    worst_spur = max(results, key=lambda item: item[2])
+    typical = float(np.median([snr for step, snr, _ in results[len(worst_steps):]]))
+    ok = worst_snr[1] >= 65.0 and worst_spur[2] <= -68.0
+    print(f"  (8) rotator accuracy, {len(results)} steps over {count} samples: SNR at least "
+          f"{worst_snr[1]:.2f} dB (step {worst_snr[0]:08x}), median of random steps "
+          f"{typical:.2f} dB, largest spur {worst_spur[2]:.2f} dBc (step {worst_spur[0]:08x}): "
+          f"{'pass' if ok else 'FAIL'}")
+    return ok
+
+
 def command_check(arguments):
     rng = np.random.default_rng(2024)
     table = twiddle_table()
@@ -828,6 +987,8 @@ def command_check(arguments):
         check_product_schedule(),
         check_butterfly_bound(),
         check_banks(),
+        check_sine_table(),
+        check_rotator_accuracy(rng),
     ]
     passed = all(results)
     print("CHECK PASS" if passed else "CHECK FAIL")
@@ -926,6 +1087,15 @@ PASS or CHECK FAIL (exit 1):
   (5)  the worst-case butterfly output is within 23,171 and the product pass
        output within 16 bits for E = 16 to 20
   (6)  the bank mapping puts the four legs in four banks
+  (7)  the rotator's quarter-wave table has no entry within 0.0005 of a
+       rounding tie, runs from 0 to 4,096, has a gain of at most 1.00015,
+       saturates no sample of magnitude 32,762 and passes phase 0 exactly
+  (8)  a constant sample of magnitude 23,170 rotated by the worst steps (odd
+       multiples of 2^19) and by random steps reaches 65 dB against the exact
+       rotation, with no spur above -68 dBc away from the carrier
+
+The cases of revision final (folders with rotator.hex) repeat the inputs of
+revision base's cases and are left out of item (3).
 """
 
 
