@@ -211,6 +211,87 @@ EXPECTED_ERROR = {"framing": True}
 
 
 # ----------------------------------------------------------------------------
+# Cases of revision final
+# ----------------------------------------------------------------------------
+
+# Each case repeats the stimulus of a case of revision base with rotator
+# settings (first output sample, ROT_STEP or None for the enable clear, held).
+# The testbench makes a held setting while the sink holds the output at its
+# first sample, so it takes effect at one of the following SPLIT_MARGIN + 1
+# samples, and a later held setting must leave room to tell them apart.
+SPLIT_WINDOW = model.SPLIT_MARGIN + 1
+RESOLVE      = 32
+
+ROTATOR_CASES = {
+    "rotator_workload":     ("workload",     [(0, 0x0262_5A03, False)]),
+    "rotator_backpressure": ("backpressure", [(0, 0xFB3C_1E45, False)]),
+    "rotator_enable":       ("workload",     [(0, None, False),
+                                              (400, 0x1D4C_6B1F, True),
+                                              (2504, 0x6A09_E667, True),
+                                              (2904, None, True)]),
+    "rotator_fab_reset":    ("paced",        [(0, 0x4B3D_2A19, False),
+                                              (500, None, True),
+                                              (2504, 0xE000_0000, True)]),
+    "rotator_restart_a":    ("restart_a",    [(0, 0x3C6E_F372, False)]),
+    "rotator_restart_b":    ("restart_b",    [(0, 0x3C6E_F372, False)]),
+    "rotator_restart_a2":   ("restart_a",    [(0, 0xA54F_F53A, False)]),
+    "rotator_restart_b2":   ("restart_b",    [(0, 0xA54F_F53A, False)]),
+    "rotator_small_signal": ("small_signal", [(0, 0, False)]),
+    "rotator_full_scale":   ("full_scale",   [(0, 0x7FF8_0000, False)]),
+    "rotator_impulse":      ("impulse",      [(0, 0x8000_0000, False)]),
+}
+
+
+def rotator_streams(real, imag, settings):
+    """Expected outputs without the held settings, and for each held setting
+    and split d the outputs from its first sample + d to the next one's window."""
+    fixed = [(first, step) for first, step, held in settings if not held]
+    expect_real, expect_imag, saturated = model.run_rotator(real, imag, fixed)
+    held = [(first, step) for first, step, is_held in settings if is_held]
+    count = len(real)
+    blocks = []
+    for index, (first, step) in enumerate(held):
+        end = held[index + 1][0] + model.SPLIT_MARGIN if index + 1 < len(held) else count
+        candidates = []
+        for split in range(SPLIT_WINDOW):
+            turned_real, turned_imag, _ = model.run_rotator(
+                real, imag, [(0, None), (first + split, step)])
+            candidates.append((turned_real[first + split:end], turned_imag[first + split:end]))
+        blocks.append((first, end, candidates))
+    return (expect_real, expect_imag), blocks, saturated
+
+
+def check_splits(name, expect, blocks, count):
+    """Every split of a held setting must differ from the others within
+    RESOLVE samples, whichever split the setting before it took."""
+    problems = []
+    previous = [(0, expect[0], expect[1])]
+    last_first = -RESOLVE
+    for index, (first, end, candidates) in enumerate(blocks):
+        if first - last_first < 2 * RESOLVE or first + RESOLVE > count:
+            problems.append(f"{name}: held setting {index} at sample {first} is too close "
+                            f"to the one before or to the end")
+        for start, old_real, old_imag in previous:
+            sequences = set()
+            for split, (new_real, new_imag) in enumerate(candidates):
+                sequence = []
+                for m in range(first, first + RESOLVE):
+                    if m < first + split:
+                        sequence.append((int(old_real[m - start]), int(old_imag[m - start])))
+                    else:
+                        offset = m - first - split
+                        sequence.append((int(new_real[offset]), int(new_imag[offset])))
+                sequences.add(tuple(sequence))
+            if len(sequences) != SPLIT_WINDOW:
+                problems.append(f"{name}: splits of held setting {index} at sample {first} "
+                                f"cannot be told apart")
+        previous = [(first + split, new_real, new_imag)
+                    for split, (new_real, new_imag) in enumerate(candidates)]
+        last_first = first
+    return problems
+
+
+# ----------------------------------------------------------------------------
 # Writing
 # ----------------------------------------------------------------------------
 
@@ -227,6 +308,7 @@ def generate(output, width, quiet=False):
         print(f"{'case':<14}{'blocks':>7}{'inputs':>8}{'beats':>7}{'outputs':>9}"
               f"{'tap_err':>8}{'sat':>6}{'SNR dB':>9}{'peak':>7}{'D':>18}")
     ok = True
+    cases = {}
     for name, build in CASES.items():
         real, imag, beats = build()
         samples = model.pack_samples(real, imag)
@@ -251,6 +333,7 @@ def generate(output, width, quiet=False):
         sizes = (len(samples), len(beats), len(expect), int(result.tap_error))
         write_lines(folder / "sizes.hex", [f"{value:08x}" for value in sizes])
 
+        cases[name] = (samples, beats, result)
         if quiet:
             continue
         reference, saturated = model.reference_stream(samples, beats)
@@ -265,6 +348,39 @@ def generate(output, width, quiet=False):
         print(f"{name:<14}{blocks:>7}{len(samples):>8}{len(beats):>7}{len(expect):>9}"
               f"{int(result.tap_error):>8}{result.saturated:>6}{snr_text:>9}"
               f"{peak:>7.1f}{shifts:>18}")
+
+    if not quiet:
+        print(f"\n{'case of revision final':<24}{'from':<14}{'settings':>9}{'held':>6}"
+              f"{'split lines':>13}{'rot sat':>9}")
+    for name, (origin, settings) in ROTATOR_CASES.items():
+        samples, beats, result = cases[origin]
+        expect, blocks, saturated = rotator_streams(result.real, result.imag, settings)
+        problems = check_splits(name, expect, blocks, len(result.real))
+        for problem in problems:
+            print(f"error: {problem}")
+        ok &= not problems
+
+        folder = output / name
+        folder.mkdir(exist_ok=True)
+        write_lines(folder / "input.hex", [f"{int(w):08x}" for w in samples])
+        write_lines(folder / "taps.hex", [f"{last:x}{data:016x}" for data, last in beats])
+        words = model.pack_samples(*expect)
+        write_lines(folder / "expect.hex", [f"{int(w):08x}" for w in words])
+        sizes = (len(samples), len(beats), len(words), int(result.tap_error))
+        write_lines(folder / "sizes.hex", [f"{value:08x}" for value in sizes])
+        write_lines(folder / "rotator.hex",
+                    [f"{int(step is not None) | 2 * int(held):x}{first:08x}{step or 0:08x}"
+                     for first, step, held in settings])
+        lines = []
+        for _, _, candidates in blocks:
+            for new_real, new_imag in candidates:
+                lines += [f"{int(w):08x}" for w in model.pack_samples(new_real, new_imag)]
+        if blocks:
+            write_lines(folder / "split.hex", lines)
+
+        if not quiet:
+            print(f"{name:<24}{origin:<14}{len(settings):>9}{len(blocks):>6}{len(lines):>13}"
+                  f"{saturated:>9}")
     return ok
 
 
@@ -296,12 +412,23 @@ Files (each starts with the line "%s"):
   <case>/expect.hex    one expected output sample per line, 8 hex digits
   <case>/sizes.hex     4 lines of 8 hex digits: input samples, tap beats,
                        expected outputs, expected STATUS.TAP_ERROR
+  <case>/rotator.hex   revision final only: one rotator setting per line, 17
+                       hex digits: flags (bit 0 ROT_CTRL.ENABLE, bit 1 held),
+                       first output sample, ROT_STEP
+  <case>/split.hex     revision final, cases with held settings only: for each
+                       held setting H and each split d = 0 to 5, the expected
+                       outputs from sample H + d, where the setting takes
+                       effect, up to sample H' + 4 of the next held setting
+                       (or the last sample), one 8-digit sample per line
 
 Every case holds 768 B input samples and beats that stage exactly B tap sets,
-so B blocks run and 768 B outputs come out. The table printed per case gives the
-SNR against numpy's convolution (skip when more than 1%% of its outputs
-saturate), the peak error in LSB, the outputs saturated by the model and D
-per block.
+so B blocks run and 768 B outputs come out. A case of revision final repeats
+the stimulus of a case of revision base with rotator settings, and its
+expect.hex holds the outputs under the settings that are not held. The table
+printed per case gives the SNR against numpy's convolution (skip when more
+than 1%% of its outputs saturate), the peak error in LSB, the outputs
+saturated by the model and D per block, and the second table the samples
+that the rotator saturates in each case of revision final.
 
 With --check the cases are written to a temporary folder and compared byte
 for byte with --output; any difference exits with status 1.""" % HEADER)
