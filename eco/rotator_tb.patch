@@ -24,7 +24,7 @@ index 4f19058..19ceb5d 100644
      scan_mode = 1'b1;
      scan_en   = 1'b1;
 diff --git a/tb/seimas_fdc_tb.sv b/tb/seimas_fdc_tb.sv
-index aa308ab..8e01a43 100644
+index aa308ab..92550cb 100644
 --- a/tb/seimas_fdc_tb.sv
 +++ b/tb/seimas_fdc_tb.sv
 @@ -175,6 +175,10 @@ module seimas_fdc_tb;
@@ -38,7 +38,7 @@ index aa308ab..8e01a43 100644
    fdc_case     restart_case       = null;
    bit          restart_pending    = 1'b0;
    bit          restart_at_reset   = 1'b0;
-@@ -206,12 +210,78 @@ module seimas_fdc_tb;
+@@ -206,12 +210,80 @@ module seimas_fdc_tb;
    // Stream sampling edge
    // ==========================================================================
  
@@ -60,9 +60,11 @@ index aa308ab..8e01a43 100644
 +        open_count++;
 +        taken = split_offset;
 +      end
-+    if (open_count != 1)
++    if (open_count != 1) begin
 +      bench_fail($sformatf("case %s: %0d splits of the rotator setting held at sample %0d match",
 +                           sink_case.name, open_count, sink_case.held_first[split_held]));
++      return;
++    end
 +    split_taken.push_back(taken);
 +    $display("[%0t] %s: rotator setting held at sample %0d took effect at sample %0d", $realtime,
 +             run_name, sink_case.held_first[split_held],
@@ -118,7 +120,7 @@ index aa308ab..8e01a43 100644
        mismatches++;
        $display("MISMATCH run %s case %s sample %0d expected %08h received %08h", run_name,
                 sink_case.name, out_index, sink_case.expected[out_index], value);
-@@ -312,6 +382,8 @@ module seimas_fdc_tb;
+@@ -312,6 +384,8 @@ module seimas_fdc_tb;
        out_index    = 0;
        mismatches   = 0;
        block_first_cycle.delete();
@@ -127,7 +129,7 @@ index aa308ab..8e01a43 100644
        restart_pending = 1'b0;
        restarted = 1'b1;
      end
-@@ -504,6 +576,49 @@ module seimas_fdc_tb;
+@@ -504,6 +578,49 @@ module seimas_fdc_tb;
      bus.release_reset();
    endtask
  
@@ -177,7 +179,7 @@ index aa308ab..8e01a43 100644
    // Mid-traffic core reset at a random core_clk phase
    task automatic core_reset(input fdc_case next_case);
      @(posedge core_clk);
-@@ -637,6 +752,9 @@ module seimas_fdc_tb;
+@@ -637,6 +754,9 @@ module seimas_fdc_tb;
        @(posedge core_clk);
      if (mismatches != 0)
        bench_fail($sformatf("case %s: %0d output samples differ", sink_case.name, mismatches));
@@ -187,7 +189,7 @@ index aa308ab..8e01a43 100644
      check_tap_error(sink_case.tap_error && !tap_error_cleared, {"case ", sink_case.name});
      $display("[%0t] %s: case %s, %0d blocks match", $realtime, run_name, sink_case.name,
               sink_case.blocks());
-@@ -652,6 +770,54 @@ module seimas_fdc_tb;
+@@ -652,6 +772,54 @@ module seimas_fdc_tb;
      end
    endtask
  
@@ -242,7 +244,7 @@ index aa308ab..8e01a43 100644
    // ==========================================================================
    // Run workload
    // ==========================================================================
-@@ -659,9 +825,10 @@ module seimas_fdc_tb;
+@@ -659,9 +827,10 @@ module seimas_fdc_tb;
    task automatic run_workload();
      fdc_case stream;
      int      longest;
@@ -254,7 +256,7 @@ index aa308ab..8e01a43 100644
      set_enable(1'b1);
      set_modes(MODE_ALWAYS, MODE_ALWAYS, MODE_ALWAYS);
      start_case(stream);
-@@ -705,9 +872,10 @@ module seimas_fdc_tb;
+@@ -705,9 +874,10 @@ module seimas_fdc_tb;
    task automatic run_backpressure();
      fdc_case stream;
      int      stall_total;
@@ -266,7 +268,7 @@ index aa308ab..8e01a43 100644
      set_enable(1'b1);
      source_pacer.configure(MODE_RANDOM, 70, 4, 20, 400);
      tap_pacer.configure(MODE_RANDOM, 50, 4, 20, 300);
-@@ -738,8 +906,10 @@ module seimas_fdc_tb;
+@@ -738,8 +908,10 @@ module seimas_fdc_tb;
      ahb_response  response;
      int           stop;
      int           hold_at;
@@ -278,7 +280,7 @@ index aa308ab..8e01a43 100644
  
      // Stream offered before the first enable
      set_modes(MODE_ALWAYS, MODE_ALWAYS, MODE_ALWAYS);
-@@ -760,7 +930,13 @@ module seimas_fdc_tb;
+@@ -760,7 +932,13 @@ module seimas_fdc_tb;
      reg_expect(TW_DATA3_ADDR, last[127:96], "TW_DATA3 after a refused write");
      reg_expect(TW_INDEX_ADDR, 32'h0, "TW_INDEX after a refused commit");
  
@@ -293,7 +295,7 @@ index aa308ab..8e01a43 100644
      wait_outputs(BLOCK_OUTPUTS + test_random.range(100, 600), case_limit(stream));
      set_enable(1'b0);
      wait_idle(12000);
-@@ -776,6 +952,10 @@ module seimas_fdc_tb;
+@@ -776,6 +954,10 @@ module seimas_fdc_tb;
      $display("[%0t] %s: disabled after block %0d", $realtime, run_name, stop / BLOCK_OUTPUTS);
      set_enable(1'b1);
  
@@ -304,7 +306,7 @@ index aa308ab..8e01a43 100644
      // Engine waits for output room while software disables it
      hold_at = (stream.blocks() - 2) * BLOCK_OUTPUTS;
      sink_hold_at = hold_at;
-@@ -823,12 +1003,24 @@ module seimas_fdc_tb;
+@@ -823,12 +1005,24 @@ module seimas_fdc_tb;
      wait_idle(2000);
    endtask
  
@@ -334,7 +336,7 @@ index aa308ab..8e01a43 100644
      power_up();
  
      // Table load with a core reset against one commit
-@@ -850,7 +1042,9 @@ module seimas_fdc_tb;
+@@ -850,7 +1044,9 @@ module seimas_fdc_tb;
      commit_under_core_reset(broken, ~twiddles.entries[broken]);
      set_enable(1'b1);
  
@@ -345,7 +347,7 @@ index aa308ab..8e01a43 100644
      set_modes(MODE_ALWAYS, MODE_ALWAYS, MODE_ALWAYS);
      start_case(stream_a);
      repeat (test_random.range(1000, 7000))
-@@ -858,20 +1052,35 @@ module seimas_fdc_tb;
+@@ -858,20 +1054,35 @@ module seimas_fdc_tb;
      core_reset(stream_b);
      check_release();
      reg_expect(CTRL_ADDR, 32'h1, "CTRL after a core reset");
@@ -385,7 +387,7 @@ index aa308ab..8e01a43 100644
  
      // Resets in scan_mode, idle and in mid-traffic. scan_en stays 0, so the
      // clock gates keep their function and only the reset path changes.
-@@ -879,54 +1088,75 @@ module seimas_fdc_tb;
+@@ -879,54 +1090,75 @@ module seimas_fdc_tb;
      scan_mode = 1'b1;
      repeat (test_random.range(20, 200))
        @(posedge core_clk);
@@ -481,7 +483,7 @@ index aa308ab..8e01a43 100644
      reg_expect(CTRL_ADDR, 32'h0, "CTRL after the fabric reset");
      reg_expect(STATUS_ADDR, 32'h0, "STATUS after the fabric reset", 32'hFFFF_FFFE);
      for (int word = 0; word < 4; word++)
-@@ -945,23 +1175,20 @@ module seimas_fdc_tb;
+@@ -945,23 +1177,20 @@ module seimas_fdc_tb;
        bench_fail($sformatf("%0d outputs after the fabric reset stopped the core", out_index - stop));
      set_enable(1'b1);
  
@@ -514,7 +516,7 @@ index aa308ab..8e01a43 100644
      finish_case(case_limit(stream));
    endtask
  
-@@ -975,13 +1202,17 @@ module seimas_fdc_tb;
+@@ -975,13 +1204,17 @@ module seimas_fdc_tb;
      reg_expect(TW_INDEX_ADDR, 32'h0, label);
      for (int word = 0; word < 4; word++)
        reg_expect(TW_DATA0_ADDR + 12'(4 * word), 32'h0, label);
@@ -534,7 +536,7 @@ index aa308ab..8e01a43 100644
  
      // Random start with both resets released
      core_rst_n = 1'b1;
-@@ -1004,8 +1235,9 @@ module seimas_fdc_tb;
+@@ -1004,8 +1237,9 @@ module seimas_fdc_tb;
      start_case(stream_a);
      finish_case(case_limit(stream_a));
  
@@ -546,7 +548,7 @@ index aa308ab..8e01a43 100644
      repeat (test_random.range(1000, 7000))
        @(posedge core_clk);
      both_resets(stream_a, 1'b1);
-@@ -1092,12 +1324,15 @@ module seimas_fdc_tb;
+@@ -1092,12 +1326,15 @@ module seimas_fdc_tb;
    task automatic error_checks();
      logic [11:0] unmapped[$];
      logic [11:0] unaligned[$];
@@ -565,7 +567,7 @@ index aa308ab..8e01a43 100644
      foreach (unmapped[i]) begin
        reg_error(word_request(1'b1, unmapped[i], 32'hFFFF_FFFF),
                  $sformatf("write to unmapped 0x%03h", unmapped[i]));
-@@ -1111,12 +1346,12 @@ module seimas_fdc_tb;
+@@ -1111,12 +1348,12 @@ module seimas_fdc_tb;
                  $sformatf("unaligned read of 0x%03h", unaligned[i]));
      end
      foreach (sizes[i]) begin
@@ -582,7 +584,7 @@ index aa308ab..8e01a43 100644
        end
      end
    endtask
-@@ -1181,6 +1416,44 @@ module seimas_fdc_tb;
+@@ -1181,6 +1418,44 @@ module seimas_fdc_tb;
      reg_write(STATUS_ADDR, 32'hFFFF_FFFB);
      reg_expect(STATUS_ADDR, 32'h0, "STATUS after a write without bit 2");
  
@@ -627,7 +629,7 @@ index aa308ab..8e01a43 100644
      // Twiddle writes while enabled
      entry = twiddles.entries[TWIDDLE_ENTRIES - 1];
      for (int word = 0; word < 4; word++) begin
-@@ -1271,6 +1544,9 @@ module seimas_fdc_tb;
+@@ -1271,6 +1546,9 @@ module seimas_fdc_tb;
        @(posedge core_clk);
      reg_expect(STATUS_ADDR, 32'h2, "STATUS during a core reset", 32'h3);
      reg_error(word_request(1'b1, TW_DATA0_ADDR, 32'h0), "TW_DATA0 write during a core reset");
@@ -637,7 +639,7 @@ index aa308ab..8e01a43 100644
      repeat (140)
        @(posedge core_clk);
      #(test_random.range(60, core_period_ps - 60) * 1ps);
-@@ -1280,7 +1556,8 @@ module seimas_fdc_tb;
+@@ -1280,7 +1558,8 @@ module seimas_fdc_tb;
      if (value[STATUS_CORE_RESET])
        bench_fail("STATUS.CORE_RESET set after the core reset ended");
  
@@ -647,7 +649,7 @@ index aa308ab..8e01a43 100644
      set_enable(1'b1);
      set_modes(MODE_ALWAYS, MODE_ALWAYS, MODE_ALWAYS);
      start_case(stream);
-@@ -1293,9 +1570,9 @@ module seimas_fdc_tb;
+@@ -1293,9 +1572,9 @@ module seimas_fdc_tb;
  
    task automatic run_numerics();
      fdc_case streams[$];
@@ -660,7 +662,7 @@ index aa308ab..8e01a43 100644
      streams.push_back(load_case("zero"));
      power_up();
      load_twiddles();
-@@ -1303,6 +1580,8 @@ module seimas_fdc_tb;
+@@ -1303,6 +1582,8 @@ module seimas_fdc_tb;
      set_modes(MODE_ALWAYS, MODE_ALWAYS, MODE_ALWAYS);
      foreach (streams[stream]) begin
  
@@ -669,7 +671,7 @@ index aa308ab..8e01a43 100644
        if (stream == 0)
          start_case(streams[stream]);
        else
-@@ -1311,7 +1590,8 @@ module seimas_fdc_tb;
+@@ -1311,7 +1592,8 @@ module seimas_fdc_tb;
        // Blocks with different tap sets have different output exponents. A
        // stall late in block 1 lets block 2 end its I5 while block 1 is still
        // being read, so each block must keep its own exponent.
