@@ -16,12 +16,29 @@ set block [ord::get_db_block]
 
 # Every round is timed with the parasitics of the layout as it stands: the
 # start database's, then those of the wires that each round rerouted, by
-# OpenRCX with the platform's rules (the one set that ASAP7 has).
+# OpenRCX with the platform's rules (the one set that ASAP7 has). The
+# extraction runs in a session of its own on a copy of the database, because
+# OpenRCX rewrites the wires it extracts: R11's ECO, which extracted in the
+# same session, left the detailed router with broken nets (checkConnectivity)
+# and a crash after its first pass.
 proc eco_extract {round} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef [file join $::env(RESULTS_DIR) eco_round_$round.spef]
-    write_spef $spef
+    set odb    [file join $::env(RESULTS_DIR) eco_round_$round.odb]
+    set spef   [file join $::env(RESULTS_DIR) eco_round_$round.spef]
+    set script [file join $::env(RESULTS_DIR) eco_extract.tcl]
+    write_db $odb
+    set stream [open $script w]
+    puts $stream "read_db $odb"
+    puts $stream "define_process_corner -ext_model_index 0 X"
+    puts $stream "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+    puts $stream "write_spef $spef"
+    close $stream
+    set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+    file delete -force $spef
+    if {[catch {exec $openroad -exit -no_init -threads $::env(NUM_CORES) $script \
+            > [file join $::env(LOG_DIR) 6_0_eco_extract_$round.log] 2>@1} message] || ![file exists $spef]} {
+        error "eco.tcl: extraction of round $round failed ($message)"
+    }
+    file delete -force $odb
     foreach corner {slow typical fast} {
         read_spef -corner $corner $spef
     }
