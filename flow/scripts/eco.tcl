@@ -128,8 +128,10 @@ proc pins_without_access {} {
 # routes again every changed net and the nets beside the changed cells, and
 # extracts the result. The stage stops when a round changes no cell or gains
 # on neither setup nor hold, and writes what each round did to eco_rounds.txt.
-# Small margins keep the patch small.
-set rounds      [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+# Small margins keep the patch small. In R11 a third round stopped in its
+# slew repair (RSZ-0074, a net whose global route reached one of its two
+# pins after the second round's detailed route), so two rounds are the most.
+set rounds      [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
 set setup_margin 3
 set hold_margin  3
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
