@@ -612,8 +612,12 @@ to the east strip, and two AHB registers to the north of the west strip, so
 the east strip was widened to 23.5 um and the west strip to 11.3 um, both at
 the cost of the engine strip. R10's tree stage (10.8 um west, 31.24 um engine
 and 21 um east) measured 2,427 um2 in the east strip and 3,008 um2 in the
-engine strip, so at these widths the east strip stands near 61% in revision
-base and 75% with the rotator, and the engine strip near 65%. The
+engine strip, so at these widths the east strip would stand near 61% in
+revision base and 75% with the rotator, and the engine strip near 65%. Global
+placement spreads the cells to its density target over the whole free core,
+though, and in R11, at these widths, engine logic took the east strip's
+spare room (east 2,904 um2 at 68% to 80% by thirds, engine 2,570 um2 at 52% to
+56%). The rotator of revision final takes that room back. The
 density target after the tree is about 75% in every strip, and in the east
 strip for revision final. The record of the candidates is
 ``runs/r10_floorplan_candidates/record.rst``.

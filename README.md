@@ -9,62 +9,59 @@ the first 64 samples of each block against the previous block's tail. The
 slice is implemented flat as `seimas_fdc` in ASAP7 at 1.0625 GHz with 14 SRAM
 macros.
 
-<img src="runs/r07_first_signoff_52/layout.png" width="300" alt="Routed layout of revision base">
+<img src="runs/r11_base_signoff/layout.png" width="300" alt="Routed layout of revision base">
 
-*Revision base routed on the 52% outline (run R07): die 134.244 x 173.070 um, core 129.924 x 168.750 um.*
+*Revision base routed (run R11): die 134.244 x 173.070 um, core 129.924 x 168.750 um. From west to east: input column, west strip, twiddle column and set A back to back, engine strip, set B and output column back to back, east strip.*
 
 ## Status
 
-The RTL of revision base is **frozen at commit 9c6ba84** (see the
-specification, section Physical plan, RTL freeze). The outline is fixed at
-52% starting utilization with re-stacked macro columns: core 129.924 x
-168.750 um (1.30:1), die 134.244 x 173.070 um (23,234 um2).
+The RTL of revision base was frozen at commit 9c6ba84 and changed once since,
+for R07's setup report (specification, section RTL freeze). The outline is
+fixed at 52% starting utilization (52.1% with that change): core 129.924 x
+168.750 um (1.30:1), die 134.244 x 173.070 um (23,234 um2). The floorplan
+follows the data flow (specification, section Floorplan): the candidates
+are compared in `runs/r10_floorplan_candidates/record.rst`, and the review of
+the new plan is in `doc/design_review.rst`.
 
-Revision base has been rebuilt by `make signoff` from a clean checkout (run
-R07, commit 106fba6, empty HOME, 102 minutes at 8 threads) to GDS and through
-the whole sign-off and the project's own checks. It is **not signed off**:
-the run ended SIGNOFF FAIL with 23 checks passing. The misses, each in
-`signoff/pending` with its figure, are setup (-13.4 ps at 5 endpoints, SS),
-hold (-23.0 ps at 55 endpoints at FF, -5.3 ps at 7 at TT), clock-pin slew at
-TT (99.4 ps at 28 pins), pin slew (347 ps at 2 pins), 9 M4 spacing
-violations at the joints of abutted macros, and the missing record
-(`runs/r07_first_signoff_52/record.rst`). The ECO stage (`make signoff-eco`)
-is meant to repair the timing and clock-pin misses on the routed database;
-its first complete round (R07e) traded them for worse hold and port skew
-(see Known weaknesses).
+R11_STATUS
 
 Revision final adds a carrier-offset rotator after the cross-fade
 (specification, section Revision final). It is kept as patches in `eco/`,
 which `make final-copy` applies to a copy of the project in `build/final`, so
-that the files of revision base stay as they are. Its RTL passes the
-rotator's unit bench (`tests/unit/run_rotator.sh` in the copy), and with the
-rotator disabled it passes revision base's testbench but for the check that
-0x020 answers ERROR. It synthesizes to 46,946 cells (57.9% starting
-utilization) and has not yet been taken through the floorplan or the
-sign-off.
+that the files of revision base stay as they are. The patched copy passes the
+rotator's unit bench and all 13 runs of the testbench with the rotator's
+additions (enable off equals revision base, steps against the model, phase
+continuity, registers, resets and the workload at 4,407 cycles a block). It
+synthesizes to 46,946 cells (57.9% starting utilization) and has not yet been
+taken through the floorplan or the sign-off, so it is not signed off either.
 
-The targets and the measured results are given below.
+The targets and the measured results are given below. R11 figures are those
+of the sign-off of the layout before the ECO stage (`build/signoff/seimas_fdc_base`)
+unless the row says otherwise.
 
 | Target                                   | Limit                 | Measured                         | Run            |
 |------------------------------------------|-----------------------|----------------------------------|----------------|
-| Block period (`bench_block_cycles`)      | at most 4,608 cycles  | 4,407 cycles                     | bench workload |
-| Cells, revision base                     | about 46,000          | 42,275 synthesized, 49,018 placed | R07           |
-| Setup at SS, func, routed                | met                   | -13.4 ps, 5 endpoints (open)     | R07            |
-| Hold at FF and TT, func, routed          | met                   | -23.0 ps at FF, -5.3 ps at TT (open) | R07        |
-| Setup at SS after placement              | WNS at least -47 ps   | -15.1 ps; +108.5 ps; +84.0 ps on the 52% outline | R02, R04, R05 |
-| Scan shift, every chain, final netlist   | pass                  | 8 chains pass                    | R07            |
-| Four-state reset simulation              | no unknown control output | 0 unknown values             | R07            |
-| Port skew at the core port registers     | at most 47 ps         | 45.2 ps                          | R07            |
-| Clock-pin slew at TT                     | at most 60 ps         | 99.4 ps at 28 pins (open)        | R07            |
-| Static IR drop per rail, worst bumps     | at most 3%            | 2.14% VDD, 1.68% VSS (estimate)  | R07            |
-| DRC, LVS, routing                        | clean                 | DRC and LVS clean; 9 M4 spacing violations at macro joints (open) | R07 |
-| Starting utilization                     | 52%                   | 52.0%                            | R07 floorplan check |
-| Outline aspect ratio                     | at most 1.3:1         | core 129.924 x 168.750 um, 1.299:1 | R07 floorplan check |
-| SLVT share of cells                      | at most 32%           | 4.4% (2,160 of 49,018)           | R07 floorplan check |
-| Routing layers                           | signals M1 to M7      | M2 to M7 used, none above        | R07            |
-| Coverage, lines and branches             | at least 90%          | 99.8%, 99.7%                     | R07            |
-| Mutants caught, all and control          | 26 of 30, 14 of 20    | 30 of 30, 20 of 20               | bench, coverage and mutants sign-off |
-| Power, workload                          | \-                    | 100.4 mW (estimate)              | R07            |
+| Block period (`bench_block_cycles`)      | at most 4,608 cycles  | 4,407 cycles                     | R11            |
+| Cells, revision base                     | about 46,000          | 41,997 synthesized, 48,007 placed | R11           |
+| Setup at SS, func, routed                | met                   | R11_SETUP | R11 |
+| Hold at FF and TT, func, routed          | met                   | R11_HOLD | R11 |
+| Slew, capacitance, fanout                | Liberty and SDC limits | R11_SLEW | R11 |
+| Scan shift, every chain, final netlist   | pass                  | R11_SCAN | R11 |
+| Four-state reset simulation              | no unknown control output | R11_FOUR | R11 |
+| Port skew at the core port registers     | at most 47 ps         | 21.9 ps at SS                    | R11            |
+| Clock-pin slew at TT (sign-off)          | at most 60 ps         | 32.9 ps                          | R11            |
+| Skew of `core_clk` at SS, func           | at most 47 ps         | R11_SKEW | R11_SKEWRUN |
+| Slew at every clock tree pin, all corners | at most 60 ps        | R11_TREESLEW | R11_SKEWRUN |
+| Static IR drop per rail, worst bumps     | at most 3%            | 1.46% VDD, 1.63% VSS (estimate)  | R11            |
+| DRC, LVS, routing                        | clean                 | DRC and LVS clean, no router violation | R11      |
+| Starting utilization                     | 52%                   | 52.1% (52.0% at freeze)          | R11 floorplan check |
+| Outline aspect ratio                     | at most 1.3:1         | core 129.924 x 168.750 um, 1.299:1 | R11 floorplan check |
+| Macro joints                             | at least 0.048 um     | 9 joints at 0.048 um             | R11 floorplan check |
+| SLVT share of cells                      | at most 32%           | R11_SLVT | R11 floorplan check |
+| Routing layers                           | signals M1 to M7      | M2 to M7 used, none above        | R11            |
+| Coverage, lines and branches             | at least 90%          | 99.8%, 99.7%                     | R11            |
+| Mutants caught, all and control          | 26 of 30, 14 of 20    | 30 of 30, 20 of 20               | R11            |
+| Power, workload                          | \-                    | 101.0 mW (estimate)              | R11            |
 | Output SNR, model, noise at -12 dBFS     | \-                    | 59.5 dB                          | model check    |
 
 Figures through the SRAM macros (timing, power, IR drop) rest on their
@@ -73,6 +70,22 @@ estimates.
 
 ## Known weaknesses
 
+- Revision base is not signed off. R11_OPEN
+- The skew target of `core_clk` (47 ps at SS) is missed. The tree is
+  balanced on placement parasitics (45.9 ps in R11), and routing spreads the
+  arrivals further (R10: 66.4 ps placed, 94.1 ps routed). A balancing step on
+  global-route parasitics, or one in the ECO stage on the extracted layout,
+  has not been written.
+- The split step of the tree places a split's buffers at the centre of their
+  loads, so a long wire from the driver stays on one net; one tree pin below
+  the port buffer stood at 65.1 ps at SS in R10.
+- Each ECO round reroutes every net on a cell within 3 um of a changed cell
+  (7,607 nets for 43 cells in R11), which moves a few hold paths, and a
+  third round stopped in its slew repair (RSZ-0074), so the stage runs two
+  rounds at most.
+- The bump alignment at which the IR drop is judged is one of a range with
+  the fewest bumps, and the other end of the range has not been run (review
+  finding DR-19).
 - One of the 30 mutants, an inverted condition in the shift update of the
   egress block queue, shows at the ports only after `scan_en` has been 1 at
   a `core_clk` edge. Only the RTL-only bench `seimas_fdc_scan_tb` catches
@@ -81,32 +94,13 @@ estimates.
   at gate level, where `scan_en` shifts the chains, and its run leaves the
   samples inside the egress at the pulse (at most 13) unchecked. An inverted
   clock into one clock gate of the sequencer is visible to timing only.
-- The seven first stages of the synchronizers became scan flip-flops after
-  R07. Full scan has been taken through placement and the early sign-off
-  only, not yet through the clock tree, routing or the whole sign-off, and
-  the routed figures above are from R07, where those flip-flops had no scan.
 - The scan shift check takes the expected chain order from the same netlist
   unless it is given a listing from an earlier run.
-- One ECO round on R07 (run R07e, `make signoff-eco`) ran to its end and
-  made things worse on balance: clock-pin and pin slew passed and setup
-  came to -2.9 ps, but hold fell to -67.1 ps at FF (223 endpoints) and the
-  core port skew to 79.4 ps (limit 47.05 ps). Its repair saw no parasitics
-  on the new cells' nets, and its clock buffers moved port registers and
-  SRAM inputs by a buffer delay. The flow's result stays R07's layout
-  (`runs/r07e_eco/record.rst`).
-- The north of the west strip (13 um between the input and twiddle columns)
-  fills to 92-99% after the clock tree (R05), 16% of it hold buffers of the
-  SRAM inputs and scan paths. That is the cause of the clock-pin slew misses
-  (leaf buffers legalized away from their sinks) and why the flow cannot yet
-  stack the macros one M4 pitch apart, which would remove the 9 spacing
-  violations: with that shift the tree stage's legalization failed (R08),
-  and with a longer reach the incremental global route did not end (R09).
-- The global-route stage repairs slew and setup but no hold (R06c); hold
-  that routing loses is left to the ECO stage.
 - In shift mode OpenSTA passes no rising edge through a clock gate whose
-  test enable is held at 1, so `clock-report` leaves those sinks (6,138 of
-  6,674 on core_clk) out of shift-mode latency and skew and counts them;
-  sign-off times them.
+  test enable is held at 1, so `clock-report` leaves those sinks out of
+  shift-mode latency and skew and counts them; sign-off times them.
+- Revision final has no layout, no sign-off configuration and no pin
+  comparison yet.
 
 ## Tools
 
