@@ -15,7 +15,9 @@ R07's routed database (``runs/r07e_eco/record.rst``). R08 and R09 stopped before
 routing (``runs/r08_r09_macro_gap/record.rst``). R10a and R10b are the
 floorplan candidates P and R, and R10c is candidate P through the planned
 clock tree (``runs/r10_floorplan_candidates/record.rst``). R10 is the first
-sign-off of that floorplan and tree (``runs/r10_base_signoff/record.rst``).
+sign-off of that floorplan and tree (``runs/r10_base_signoff/record.rst``), and
+R11 the first with the ECO stage in ``make signoff``
+(``runs/r11_base_signoff/record.rst``).
 Timing is at
 SS for setup and FF for hold, in ps. Area is the placed standard-cell area. R01 and R04 are
 synthesis and placement studies of the RTL, the others runs of the flow on the
@@ -40,4 +42,5 @@ R10a   base       global rt.  +3.9      0         -56.7     0          \-      \
 R10b   base       tree        stopped   \-        \-        \-         \-      \-
 R10c   base       tree        -1.9      \-        -11.1     \-         \-      \-
 R10    base       sign-off    -1.4      -1.4      -6.5      0          0       7,181
+R11    base       sign-off    +21.3     0         -5.2      0          0       7,237
 ====== ========== =========== ========= ========= ========= ========== ======= =============

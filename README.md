@@ -23,7 +23,24 @@ follows the data flow (specification, section Floorplan): the candidates
 are compared in `runs/r10_floorplan_candidates/record.rst`, and the review of
 the new plan is in `doc/design_review.rst`.
 
-R11_STATUS
+Revision base has been rebuilt by `make signoff` from a clean checkout with
+an empty HOME (run R11, at 8 threads) to GDS, through the ECO stage, the
+whole sign-off and the project's own checks. The flow stages ran from commit
+c32d167 (90.8 minutes). The ECO stage stopped twice, and each stop was fixed
+at its cause (commits ee686be and 73c7ff0); `make signoff` then ran again in
+the same clone brought to each new commit, and only the ECO stage, the
+sign-off and the own checks ran again (the last time 60.8 minutes, at
+73c7ff0). Later commits change no stage input but `flow/scripts/pins.tcl`,
+which puts five scan pins back on R07's tracks
+(`runs/r11_base_signoff/record.rst`).
+
+Revision base is **not signed off**. Sign-off ended SIGNOFF OPEN with 26
+checks passing and no failure: hold at FF misses by 5.2 ps at one endpoint,
+and the record row waits for a run that passes; both stand in
+`signoff/pending`. The own clock report fails: the `core_clk` skew is
+89.8 ps at SS against its target of 47 ps, and six tree pins are over 60 ps
+at SS (92.6 ps), three at TT. Bumps, scan shift, four-state reset and the
+floorplan check pass.
 
 Revision final adds a carrier-offset rotator after the cross-fade
 (specification, section Revision final). It is kept as patches in `eco/`,
@@ -35,29 +52,28 @@ continuity, registers, resets and the workload at 4,407 cycles a block). It
 synthesizes to 46,946 cells (57.9% starting utilization) and has not yet been
 taken through the floorplan or the sign-off, so it is not signed off either.
 
-The targets and the measured results are given below. R11 figures are those
-of the sign-off of the layout before the ECO stage (`build/signoff/seimas_fdc_base`)
-unless the row says otherwise.
+The targets and the measured results are given below. R11 figures are those of
+the sign-off of the ECO stage's result unless the row says otherwise.
 
 | Target                                   | Limit                 | Measured                         | Run            |
 |------------------------------------------|-----------------------|----------------------------------|----------------|
 | Block period (`bench_block_cycles`)      | at most 4,608 cycles  | 4,407 cycles                     | R11            |
-| Cells, revision base                     | about 46,000          | 41,997 synthesized, 48,007 placed | R11           |
-| Setup at SS, func, routed                | met                   | R11_SETUP | R11 |
-| Hold at FF and TT, func, routed          | met                   | R11_HOLD | R11 |
-| Slew, capacitance, fanout                | Liberty and SDC limits | R11_SLEW | R11 |
-| Scan shift, every chain, final netlist   | pass                  | R11_SCAN | R11 |
-| Four-state reset simulation              | no unknown control output | R11_FOUR | R11 |
-| Port skew at the core port registers     | at most 47 ps         | 21.9 ps at SS                    | R11            |
+| Cells, revision base                     | about 46,000          | 41,997 synthesized, 48,060 placed | R11           |
+| Setup at SS, func, routed                | met                   | +21.3 ps after the ECO stage (+3.6 ps before) | R11 |
+| Hold at FF and TT, func, routed          | met                   | -5.2 ps at 1 endpoint at FF, +6.7 ps at TT (open) | R11 |
+| Slew, capacitance, fanout                | Liberty and SDC limits | met (20 pins at SS over 320 ps before the ECO stage) | R11 |
+| Scan shift, every chain, final netlist   | pass                  | 8 chains, 6,894 flip-flops, pass | R11 |
+| Four-state reset simulation              | no unknown control output | 0 unknown values, 5 of 5 pass | R11 |
+| Port skew at the core port registers     | at most 47 ps         | 23.8 ps at SS                    | R11            |
 | Clock-pin slew at TT (sign-off)          | at most 60 ps         | 32.9 ps                          | R11            |
-| Skew of `core_clk` at SS, func           | at most 47 ps         | R11_SKEW | R11_SKEWRUN |
-| Slew at every clock tree pin, all corners | at most 60 ps        | R11_TREESLEW | R11_SKEWRUN |
+| Skew of `core_clk` at SS, func           | at most 47 ps         | 89.8 ps (open) | 89.8 ps (open)RUN |
+| Slew at every clock tree pin, all corners | at most 60 ps        | 92.6 ps at SS at 6 pins, 75.8 ps at TT (open); sinks 38.4 ps | 89.8 ps (open)RUN |
 | Static IR drop per rail, worst bumps     | at most 3%            | 1.46% VDD, 1.63% VSS (estimate)  | R11            |
 | DRC, LVS, routing                        | clean                 | DRC and LVS clean, no router violation | R11      |
 | Starting utilization                     | 52%                   | 52.1% (52.0% at freeze)          | R11 floorplan check |
 | Outline aspect ratio                     | at most 1.3:1         | core 129.924 x 168.750 um, 1.299:1 | R11 floorplan check |
 | Macro joints                             | at least 0.048 um     | 9 joints at 0.048 um             | R11 floorplan check |
-| SLVT share of cells                      | at most 32%           | R11_SLVT | R11 floorplan check |
+| SLVT share of cells                      | at most 32%           | 4.5% (2,167 of 48,060) | R11 floorplan check |
 | Routing layers                           | signals M1 to M7      | M2 to M7 used, none above        | R11            |
 | Coverage, lines and branches             | at least 90%          | 99.8%, 99.7%                     | R11            |
 | Mutants caught, all and control          | 26 of 30, 14 of 20    | 30 of 30, 20 of 20               | R11            |
@@ -70,7 +86,7 @@ estimates.
 
 ## Known weaknesses
 
-- Revision base is not signed off. R11_OPEN
+- Revision base is not signed off. R11 ended SIGNOFF OPEN: hold at FF misses by 5.2 ps at one SRAM write-data pin after the ECO stage's second round, and the record row waits for a run that passes.
 - The skew target of `core_clk` (47 ps at SS) is missed. The tree is
   balanced on placement parasitics (45.9 ps in R11), and routing spreads the
   arrivals further (R10: 66.4 ps placed, 94.1 ps routed). A balancing step on
