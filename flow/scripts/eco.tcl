@@ -130,8 +130,11 @@ proc pins_without_access {} {
 # on neither setup nor hold, and writes what each round did to eco_rounds.txt.
 # Small margins keep the patch small. In R11 a third round stopped in its
 # slew repair (RSZ-0074, a net whose global route reached one of its two
-# pins after the second round's detailed route), so two rounds are the most.
-set rounds      [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+# pins after the second round's detailed route), and the second round's
+# rerouting had left one hold miss (-5.2 ps). The slew repair of a round
+# that meets RSZ-0074 is left out, which eco_rounds.txt notes, and sign-off
+# judges slew on the result.
+set rounds      [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 set setup_margin 3
 set hold_margin  3
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
@@ -166,7 +169,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     # Repair
     global_route -start_incremental
-    repair_design_helper
+    set note "OpenRCX parasitics"
+    if {[catch {repair_design_helper} message]} {
+        puts "ECO: round $round slew repair stopped ($message)"
+        set note "OpenRCX parasitics, slew repair stopped: [lindex [split $message \n] 0]"
+    }
     repair_timing -setup -setup_margin $setup_margin -verbose
     unset_dont_use $delay_cells
     repair_timing -hold -hold_margin $hold_margin -verbose
@@ -273,7 +280,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     lassign [eco_slacks] new_wns new_tns new_whs new_ths
     puts $summary [format "%-6s %10.1f %12.1f %10.1f %12.1f %8d %8d  %s" $round [sta::time_sta_ui $new_wns] \
         [sta::time_sta_ui $new_tns] [sta::time_sta_ui $new_whs] [sta::time_sta_ui $new_ths] [llength $touched] \
-        [llength $rerouted] "OpenRCX parasitics"]
+        [llength $rerouted] $note]
     flush $summary
     # A round gains when the negative slack of setup and hold together
     # shrinks; one that trades hold for setup, or the reverse, does not
