@@ -67,6 +67,7 @@ proc balance_arrival {iterm} {
 # Least room (target less arrival) over every sink below a tree cell
 proc balance_room {owner} {
     set room 1e9
+    set registers 0
     if {[dict exists $::balance_sinks $owner]} {
         foreach iterm [dict get $::balance_sinks $owner] {
             set arrival [balance_arrival $iterm]
@@ -76,6 +77,8 @@ proc balance_room {owner} {
             set target $::balance_target
             if {[[[$iterm getInst] getMaster] isBlock]} {
                 set target [expr {$target - $::balance_sram_lead}]
+            } else {
+                set registers 1
             }
             set room [expr {min($room, $target - $arrival)}]
         }
@@ -83,9 +86,11 @@ proc balance_room {owner} {
     if {[dict exists $::balance_children $owner]} {
         foreach child [dict get $::balance_children $owner] {
             set room [expr {min($room, [balance_room $child])}]
+            set registers [expr {$registers || [dict get $::balance_registers $child]}]
         }
     }
     dict set ::balance_rooms $owner $room
+    dict set ::balance_registers $owner $registers
     return $room
 }
 
@@ -105,12 +110,15 @@ proc balance_insert {inst count} {
     }
 }
 
-proc balance_count {room} {
+# A subtree of SRAM clock pins alone is counted to the nearest step. In R11's
+# tree those pins, counted like the registers, were the earliest sinks, up to
+# 0.7 of a step below their target.
+proc balance_count {room {rounding 0.3}} {
     # A subtree without a timed sink (room 1e9) is left alone
     if {$room <= $::balance_tolerance || $room >= 1e8} {
         return 0
     }
-    return [expr {int(floor($room / $::balance_step + 0.3))}]
+    return [expr {int(floor($room / $::balance_step + $rounding))}]
 }
 
 # Early sinks that share a net with later ones get a buffer of their own,
@@ -129,7 +137,8 @@ proc balance_sinks_of {owner added} {
         if {[[[$iterm getInst] getMaster] isBlock]} {
             set target [expr {$target - $::balance_sram_lead}]
         }
-        set count [balance_count [expr {$target - $arrival - $added}]]
+        set rounding [expr {[[[$iterm getInst] getMaster] isBlock] ? 0.5 : 0.3}]
+        set count [balance_count [expr {$target - $arrival - $added}] $rounding]
         if {$count > 0} {
             dict lappend classes $count $iterm
         }
@@ -179,7 +188,8 @@ proc balance_descend {owner added} {
         return
     }
     foreach child [dict get $::balance_children $owner] {
-        set count [balance_count [expr {[dict get $::balance_rooms $child] - $added}]]
+        set rounding [expr {[dict get $::balance_registers $child] ? 0.3 : 0.5}]
+        set count [balance_count [expr {[dict get $::balance_rooms $child] - $added}] $rounding]
         if {$count > 0} {
             lappend ::balance_plan [list cell $child $count]
         }
@@ -428,6 +438,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         set ::balance_target $latest
     }
     set ::balance_rooms [dict create]
+    set ::balance_registers [dict create]
     balance_room ""
     set ::balance_plan {}
     balance_descend "" 0.0
