@@ -16,13 +16,22 @@ STAMPS  = $(WORK)/stamps
 # line. DFFHQx4 has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Pins and outline of another database (pins_copy.tcl) when PIN_SOURCE_ODB
+# is set, on make's command line or in config.mk. This file does not include
+# config.mk, so make reads the setting from it alone.
+ifeq ($(origin PIN_SOURCE_ODB),undefined)
+PIN_SOURCE_ODB := $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(PROJECT_DIR)/flow/config.mk \
+    --eval 'pin-source: ; @echo $$(PIN_SOURCE_ODB)' pin-source)
+endif
+PIN_SOURCE = $(if $(PIN_SOURCE_ODB),PIN_SOURCE_ODB=$(abspath $(PIN_SOURCE_ODB)) FOOTPRINT_TCL=$(PROJECT_DIR)/flow/scripts/pins_copy.tcl)
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     FLOW_HOME=$(FLOW_HOME) \
     DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
     PROJECT_DIR=$(PROJECT_DIR) \
     WORK_HOME=$(WORK) \
     NUM_CORES=$(NUM_CORES) \
-    VERILOG_FILES="$(RTL)"
+    VERILOG_FILES="$(RTL)" $(PIN_SOURCE)
 
 .PHONY: synth floorplan place cts grt route finish eco bumps ci-place floorplan-check place-check FORCE
 ifeq ($(.DEFAULT_GOAL),)
@@ -37,9 +46,10 @@ endif
 # hash changes, so a stage reruns on new content and never on a new date.
 # Each stamp takes in the one before it.
 # Settings given on make's command line count as inputs, but for the thread
-# count and the names of databases that a check reads.
+# count and the names of databases that a check reads. The pin source counts
+# by its listing, not by its name.
 TOOLS     = $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
-SETTINGS  = $(filter-out NUM_CORES=% FLOORPLAN_CHECK_ODB=% PLACE_CHECK_ODB=%,$(MAKEOVERRIDES))
+SETTINGS  = $(filter-out NUM_CORES=% FLOORPLAN_CHECK_ODB=% PLACE_CHECK_ODB=% PIN_SOURCE_ODB=%,$(MAKEOVERRIDES))
 
 SYNTH_INPUTS = $(RTL) \
     $(PROJECT_DIR)/constraints/seimas_fdc.sdc \
@@ -47,6 +57,11 @@ SYNTH_INPUTS = $(RTL) \
 
 FLOORPLAN_INPUTS = $(STAMPS)/synth \
     $(addprefix $(PROJECT_DIR)/flow/scripts/,floorplan.tcl pins.tcl scan_swap.tcl macro_place.tcl blockages.tcl tapcell.tcl pdn.tcl parasitics.tcl)
+
+PIN_LISTING = $(STAMPS)/pin_source.txt
+ifneq ($(PIN_SOURCE_ODB),)
+FLOORPLAN_INPUTS += $(PIN_LISTING) $(PROJECT_DIR)/flow/scripts/pins_copy.tcl
+endif
 
 PLACE_INPUTS = $(STAMPS)/floorplan \
     $(addprefix $(PROJECT_DIR)/flow/scripts/,scan_stitch.tcl supplies.tcl parasitics.tcl)
@@ -72,7 +87,17 @@ endef
 $(STAMPS)/synth: FORCE
 	$(call write_stamp,$(TOOLS) $(DONT_USE) $(SETTINGS),$(SYNTH_INPUTS))
 
-$(STAMPS)/floorplan: $(STAMPS)/synth FORCE
+# The source's pins are listed on every run, since its date says nothing,
+# and the listing is replaced only when it changes
+$(PIN_LISTING): FORCE
+	@test -n "$(PIN_SOURCE_ODB)" || { echo "flow.mk: PIN_SOURCE_ODB is not set"; exit 1; }
+	@mkdir -p $(STAMPS)
+	@PIN_SOURCE_ODB=$(abspath $(PIN_SOURCE_ODB)) PIN_LISTING=$@.new \
+	    openroad -no_init -exit $(PROJECT_DIR)/flow/scripts/pin_listing.tcl > $@.log 2>&1 || \
+	    { tail -5 $@.log; rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): pins of $(PIN_SOURCE_ODB) changed"; fi
+
+$(STAMPS)/floorplan: $(STAMPS)/synth $(if $(PIN_SOURCE_ODB),$(PIN_LISTING)) FORCE
 	$(call write_stamp,$(DONT_USE) $(SETTINGS),$(FLOORPLAN_INPUTS))
 
 $(STAMPS)/place: $(STAMPS)/floorplan FORCE
