@@ -7,6 +7,7 @@ NUM_CORES  ?= 4
 SIGNOFF_CORES ?= 4
 BUILD      := build
 SIGNOFF    := signoff/seimas_fdc.toml
+BENCHES    := signoff/seimas_fdc.toml
 
 RTL        := $(sort $(wildcard rtl/*.sv))
 MODELS     := $(sort $(wildcard tb/models/*.sv))
@@ -14,18 +15,22 @@ BENCH      := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('
 BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('design.json'))['bench']['plusargs']))" 2>/dev/null)
 
 # The RTL-only bench, the first [[extra_bench]] of the sign-off configuration
-EXTRA      := $(shell $(PYTHON) -c "import tomllib; b = tomllib.load(open('$(SIGNOFF)', 'rb'))['extra_bench'][0]; print(b['top'], *b['files'])" 2>/dev/null)
-EXTRA_RUNS := $(shell $(PYTHON) -c "import tomllib; b = tomllib.load(open('$(SIGNOFF)', 'rb'))['extra_bench'][0]; print(' '.join(r.replace(' ', ',') for r in b['plusargs']))" 2>/dev/null)
+# that lists the benches
+EXTRA      := $(shell $(PYTHON) -c "import tomllib; b = tomllib.load(open('$(BENCHES)', 'rb'))['extra_bench'][0]; print(b['top'], *b['files'])" 2>/dev/null)
+EXTRA_RUNS := $(shell $(PYTHON) -c "import tomllib; b = tomllib.load(open('$(BENCHES)', 'rb'))['extra_bench'][0]; print(' '.join(r.replace(' ', ',') for r in b['plusargs']))" 2>/dev/null)
 
-.PHONY: views views-check signoff bumps-check clock-report scan-check four-state-check help test ci cases cases-check model-check bench design-check early signoff-function clean-bench final-copy
+.PHONY: views views-check signoff signoff-revision signoff-base signoff-final pin-compare bumps-check clock-report scan-check four-state-check help test ci cases cases-check model-check bench design-check early signoff-function clean-bench final-copy
 
 help:
 	@echo "make test         what CI runs: lock, design, bench, cases, flow to placement, early sign-off, floorplan check"
 	@echo "make bench        build the testbench and the RTL-only bench with Verilator and run every run"
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make synth | floorplan | place    flow stages (build/flow)"
-	@echo "make signoff      full rebuild, ECO stage and sign-off (hours)"
-	@echo "make views        hand-off views of the signed database in build/views/REVISION, and their check"
+	@echo "make signoff      both revisions: signoff-base, signoff-final and pin-compare (hours)"
+	@echo "make signoff-base    revision base: full rebuild, ECO stage, sign-off and own checks"
+	@echo "make signoff-final   revision final: final-copy, then the same in build/final"
+	@echo "make pin-compare  pins of the two signed databases, one by one"
+	@echo "make views        hand-off views of the signed database in build/views/REVISION (base or final), and their check"
 	@echo "make final-copy   revision final: a copy of the project in build/final with eco/*.patch applied"
 
 # ============================================================================
@@ -51,7 +56,7 @@ $(BUILD)/bench/obj/bench: $(RTL) $(MODELS) $(BENCH) design.json
 	    --top-module seimas_fdc_tb --Mdir $(BUILD)/bench/obj -o bench -j $(NUM_CORES) \
 	    $(MODELS) $(RTL) $(BENCH) > $(BUILD)/bench/build.log 2>&1 || { tail -20 $(BUILD)/bench/build.log; exit 1; }
 
-$(BUILD)/bench/extra/bench: $(RTL) $(MODELS) $(wordlist 2, 99, $(EXTRA)) $(SIGNOFF)
+$(BUILD)/bench/extra/bench: $(RTL) $(MODELS) $(wordlist 2, 99, $(EXTRA)) $(BENCHES)
 	@mkdir -p $(BUILD)/bench/extra
 	verilator --binary --timing --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module $(firstword $(EXTRA)) --Mdir $(BUILD)/bench/extra -o bench -j $(NUM_CORES) \
@@ -80,9 +85,12 @@ clean-bench:
 # order to a copy of the project, without build/, in build/final. The copy's
 # parent is a ceiling for git, so that git apply patches the copy as plain
 # files and never takes it for a folder of this repository, whose paths it
-# would skip.
-FINAL   := $(BUILD)/final
-PATCHES := $(sort $(wildcard eco/*.patch))
+# would skip. The copy's build is a link to a folder beside it, which every
+# new copy finds again, so that the stages of revision final run again only
+# when their inputs change.
+FINAL       := $(BUILD)/final
+FINAL_BUILD := $(BUILD)/final-build
+PATCHES     := $(sort $(wildcard eco/*.patch))
 
 final-copy:
 	@test -n "$(PATCHES)" || { echo "final-copy: no patch in eco/"; exit 1; }
@@ -95,6 +103,8 @@ final-copy:
 	        || { echo "final-copy: $$patch does not apply"; exit 1; }; \
 	    echo "final-copy: applied $$patch"; \
 	done
+	mkdir -p $(FINAL_BUILD)
+	ln -s ../$(notdir $(FINAL_BUILD)) $(FINAL)/$(BUILD)
 
 # ============================================================================
 # Flow stages
@@ -121,15 +131,28 @@ four-state-check:
 # Sign-off
 # ============================================================================
 
+# Both revisions and the comparison of their pins (hours). Every step runs
+# even when one before it fails, and the target fails if any did.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-final || status=1; \
+	$(MAKE) --no-print-directory pin-compare || status=1; \
+	echo "signoff: exit $$status (revision base, revision final, pin comparison)"; \
+	exit $$status
+
 # Full rebuild to GDS, the ECO stage, the whole sign-off of the ECO's result
-# and the project's own checks (hours). Every step runs even when one before
-# it fails, and the target fails if any did. The bump list that the sign-off configuration includes must be the one
-# that the floorplan gives.
-SIGNOFF_OUT := $(BUILD)/signoff/seimas_fdc
+# and the project's own checks, for the revision of this tree. Every step
+# runs even when one before it fails, and the target fails if any did. The
+# bump list that the sign-off configuration includes must be the one that
+# the floorplan gives.
+SIGNOFF_OUT := $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF)))
 SIGNED      := $(ECO_RESULTS)
 OWN         := $(BUILD)/own-checks
 
-signoff: eco
+signoff-base: signoff-revision
+
+signoff-revision: eco
 	@mkdir -p $(OWN); status=0; \
 	$(MAKE) --no-print-directory bumps-check || status=1; \
 	signoff run $(SIGNOFF) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
@@ -137,8 +160,23 @@ signoff: eco
 	checks/scan_shift_sim $(SIGNED)/6_final.odb || status=1; \
 	checks/four_state_sim $(SIGNED)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_CHECK_ODB=$(SIGNED)/6_final.odb || status=1; \
-	echo "signoff: exit $$status (sign-off report $(SIGNOFF_OUT), own checks above)"; \
+	echo "signoff-revision: exit $$status (sign-off report $(SIGNOFF_OUT), own checks above)"; \
 	exit $$status
+
+# Revision final in its copy, with the copy's own settings and sign-off
+# configuration
+signoff-final: final-copy
+	$(MAKE) --no-print-directory -C $(FINAL) signoff-revision
+
+# Every pin of revision final must equal revision base's
+FINAL_SIGNED := $(FINAL_BUILD)/flow/results/asap7/seimas_fdc/eco
+PIN_REPORT   := $(OWN)/pins_final.txt
+
+pin-compare:
+	@mkdir -p $(OWN)
+	PIN_BASE=$(SIGNED)/6_final.odb PIN_OTHER=$(FINAL_SIGNED)/6_final.odb PIN_REPORT=$(PIN_REPORT) \
+	    openroad -no_init -exit checks/pin_compare.tcl > $(OWN)/pin_compare.log 2>&1 || { tail -5 $(OWN)/pin_compare.log; exit 1; }
+	@tail -1 $(PIN_REPORT)
 
 bumps-check: | $(RESULTS)/2_floorplan.odb
 	@mkdir -p $(OWN)
@@ -190,9 +228,10 @@ ci: test
 # ============================================================================
 
 # Views of a signed database for the chip, in build/views/REVISION. VIEWS_FROM
-# is the revision's results folder, by default the one that make signoff signs.
+# is the revision's results folder, by default the one that make signoff signs
+# for that revision.
 REVISION     ?= base
-VIEWS_FROM   ?= $(SIGNED)
+VIEWS_FROM   ?= $(if $(filter final,$(REVISION)),$(FINAL_SIGNED),$(SIGNED))
 VIEWS_DIR    ?= $(BUILD)/views/$(REVISION)
 VIEWS_ODB     = $(VIEWS_FROM)/6_final.odb
 VIEWS_STEM    = $(VIEWS_DIR)/seimas_fdc
