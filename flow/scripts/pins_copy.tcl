@@ -61,8 +61,11 @@ foreach name [dict keys $shapes] {
         lappend only_there $name
     }
 }
-if {[llength $only_here] || [llength $only_there]} {
-    error "pins_copy.tcl: ports not in both designs (here only: [lsort $only_here], source only: [lsort $only_there])"
+if {[llength $only_here]} {
+    error "pins_copy.tcl: ports not in $::env(PIN_SOURCE_ODB): [lsort -dictionary $only_here]"
+}
+if {[llength $only_there]} {
+    error "pins_copy.tcl: ports of $::env(PIN_SOURCE_ODB) not in this design: [lsort -dictionary $only_there]"
 }
 
 # Pins
