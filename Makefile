@@ -22,16 +22,16 @@ EXTRA_RUNS := $(shell $(PYTHON) -c "import tomllib; b = tomllib.load(open('$(BEN
 .PHONY: views views-check signoff signoff-revision signoff-base signoff-final pin-compare bumps-check clock-report scan-check four-state-check help test ci cases cases-check model-check bench design-check early signoff-function clean-bench final-copy
 
 help:
-	@echo "make test         what CI runs: lock, design, bench, cases, flow to placement, early sign-off, floorplan check"
-	@echo "make bench        build the testbench and the RTL-only bench with Verilator and run every run"
-	@echo "make cases        regenerate tests/cases from the reference model"
+	@echo "make test            what CI runs: lock, design, bench, cases, flow to placement, early sign-off, floorplan check"
+	@echo "make bench           build the testbench and the RTL-only bench with Verilator and run every run"
+	@echo "make cases           regenerate tests/cases from the reference model"
 	@echo "make synth | floorplan | place    flow stages (build/flow)"
-	@echo "make signoff      both revisions: signoff-base, signoff-final and pin-compare (hours)"
+	@echo "make signoff         both revisions: signoff-base, signoff-final and pin-compare (hours)"
 	@echo "make signoff-base    revision base: full rebuild, ECO stage, sign-off and own checks"
 	@echo "make signoff-final   revision final: final-copy, then the same in build/final"
-	@echo "make pin-compare  pins of the two signed databases, one by one"
-	@echo "make views        hand-off views of the signed database in build/views/REVISION (base or final), and their check"
-	@echo "make final-copy   revision final: a copy of the project in build/final with eco/*.patch applied"
+	@echo "make pin-compare     pins of the two signed databases, one by one"
+	@echo "make views           hand-off views of the signed database in build/views/REVISION (base or final), and their check"
+	@echo "make final-copy      revision final: a copy of the project in build/final with eco/*.patch applied"
 
 # ============================================================================
 # Model and cases
