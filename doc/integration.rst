@@ -206,10 +206,10 @@ Views
 
 ``make views`` builds the views of a signed revision from the ECO stage's
 results, which is the database that ``make signoff`` signs, into
-``build/views/REVISION``. ``REVISION`` (``base`` by default) names the folder,
-and ``VIEWS_FROM`` names another results folder, so the views of revision
-final are built with ``REVISION=final`` and ``VIEWS_FROM`` set to that
-revision's results. Each view is written by ``flow/scripts/views.tcl`` in an
+``build/views/REVISION``. ``REVISION`` is ``base`` by default, and
+``REVISION=final`` takes revision final's signed database, which the copy of
+revision final keeps in ``build/final-build``. ``VIEWS_FROM`` names another
+results folder. Each view is written by ``flow/scripts/views.tcl`` in an
 OpenROAD session of its own, and the target then reads every view back
 (``checks/views_check.tcl``, also run alone by ``make views-check``). Views
 are built, not committed.

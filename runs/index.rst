@@ -17,7 +17,8 @@ floorplan candidates P and R, and R10c is candidate P through the planned
 clock tree (``runs/r10_floorplan_candidates/record.rst``). R10 is the first
 sign-off of that floorplan and tree (``runs/r10_base_signoff/record.rst``), and
 R11 the first with the ECO stage in ``make signoff``
-(``runs/r11_base_signoff/record.rst``).
+(``runs/r11_base_signoff/record.rst``). Revision final has been taken through
+its floorplan only, on R11's pins (``runs/final_pins/record.rst``).
 Timing is at
 SS for setup and FF for hold, in ps. Area is the placed standard-cell area. R01 and R04 are
 synthesis and placement studies of the RTL, the others runs of the flow on the

@@ -49,8 +49,11 @@ that the files of revision base stay as they are. The patched copy passes the
 rotator's unit bench and all 13 runs of the testbench with the rotator's
 additions (enable off equals revision base, steps against the model, phase
 continuity, registers, resets and the workload at 4,407 cycles a block). It
-synthesizes to 46,946 cells (57.9% starting utilization) and has not yet been
-taken through the floorplan or the sign-off, so it is not signed off either.
+synthesizes to 46,946 cells (57.9% starting utilization). Its floorplan takes
+every pin and the outline from revision base's signed database
+(`flow/scripts/pins_copy.tcl`), and the floorplan built from R11's database
+has all 245 pins equal to it (`runs/final_pins/record.rst`). Revision final
+has not been placed, routed or signed off, so it is not signed off either.
 
 The targets and the measured results are given below. R11 figures are those of
 the sign-off of the ECO stage's result unless the row says otherwise.
@@ -115,8 +118,10 @@ estimates.
 - In shift mode OpenSTA passes no rising edge through a clock gate whose
   test enable is held at 1, so `clock-report` leaves those sinks out of
   shift-mode latency and skew and counts them; sign-off times them.
-- Revision final has no layout, no sign-off configuration and no pin
-  comparison yet.
+- Revision final has no layout past its floorplan, so neither its sign-off
+  (`signoff/seimas_fdc_final.toml`) nor the pin comparison of the two signed
+  databases has run. The rows of `signoff/pending` are keyed `seimas_fdc`,
+  which does not cover the name `seimas_fdc_final`.
 
 ## Tools
 
@@ -136,9 +141,12 @@ on the lock, the design description, the testbench, coverage and mutants, takes 
 through synthesis, floorplan and placement, runs `signoff run --early` on the
 placed database, and holds the placed design to the floorplan and scan
 targets (`checks/floorplan_check.tcl`, `checks/place_check.tcl`). `make help`
-lists the other targets. `make signoff` rebuilds the design to GDS, runs the
-ECO stage on the routed database, and runs the whole sign-off on the ECO
-stage's result and the project's own checks. The ECO stage repairs slew,
+lists the other targets. `make signoff` signs off both revisions, base first
+(`make signoff-base`), then final (`make signoff-final`), and then compares
+the pins of the two signed databases (`make pin-compare`, which writes
+`build/own-checks/pins_final.txt`). For each revision it rebuilds the design
+to GDS, runs the ECO stage on the routed database, and runs the whole
+sign-off on the ECO stage's result and the project's own checks. The ECO stage repairs slew,
 setup and hold in rounds, each rerouting what it changed and timing the next
 fix with an OpenRCX extraction of the patched layout, and stops when setup and
 hold are met or a round gains nothing (its table is
@@ -151,12 +159,23 @@ four-state reset simulation, and the floorplan check on the signed database
 (starting utilization, outline, macro orientation and gaps, pin edges and
 layers, full scan, supply and routing layers, SLVT share). Every step runs
 even when one before it fails, and the target fails if any did. It takes
-hours and runs outside CI. `checks/pin_compare.tcl` lists the pins of two
+hours and runs outside CI.
+
+Revision final is built in its copy, `build/final`, whose own Makefile and
+flow settings come from `eco/rotator_flow.patch`: the pins and outline of
+revision base's signed database (`PIN_SOURCE_ODB`, read by
+`flow/scripts/pins_copy.tcl`), a starting utilization of 57.9%, and the
+sign-off configuration `signoff/seimas_fdc_final.toml`, which adds the frozen
+pins, pin order and outline to the copy's configuration and is run from the
+copy's root. The copy's `build` is a link to `build/final-build`, so its
+stages run again only when their inputs change, and the floorplan of final
+runs again when the pins of its source change. `checks/pin_compare.tcl` lists the pins of two
 databases and fails on any difference. `make views` writes the hand-off views
 of the signed database (GDS, abstract LEF, netlist, Liberty models and SPEF at
 SS, TT and FF, SDC of func and shift) to `build/views/base` and reads each back
-with `checks/views_check.tcl`. `REVISION` and `VIEWS_FROM` name another
-revision and its results folder. The integration notes describe the views.
+with `checks/views_check.tcl`. `make views REVISION=final` builds the views of
+revision final's signed database in `build/views/final`, and `VIEWS_FROM`
+names another results folder. The integration notes describe the views.
 
 ## Contents
 
@@ -171,5 +190,5 @@ revision and its results folder. The integration notes describe the views.
 | `checks/`     | the project's own checks                                        |
 | `signoff/`    | sign-off configuration, locked limits and open items            |
 | `doc/`        | specification, interface, integration notes and review          |
-| `eco/`        | patches from revision base to revision final                    |
+| `eco/`        | patches from revision base to revision final, its flow settings included |
 | `runs/`       | run table and records                                           |
