@@ -7,6 +7,9 @@ foreach name {PIN_SOURCE_ODB PIN_LISTING} {
         error "pin_listing.tcl: $name is not set"
     }
 }
+if {![file readable $::env(PIN_SOURCE_ODB)]} {
+    error "pin_listing.tcl: cannot read $::env(PIN_SOURCE_ODB)"
+}
 set db [odb::dbDatabase_create]
 odb::read_db $db $::env(PIN_SOURCE_ODB)
 set block [[$db getChip] getBlock]
