@@ -405,7 +405,12 @@ for {set round 1} {$round <= $::split_rounds} {incr round} {
     if {[llength $over] == 0} {
         break
     }
+    # Timing is brought up to date before each split. Without it, the nets
+    # that the round's earlier splits made were timed with no slew at their
+    # new drivers and 60 ps at their loads (R12's tree), and were split again
+    # in every round, up to six deep.
     foreach net $over {
+        split_slowest $net
         split_net $net
     }
 }
