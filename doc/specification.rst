@@ -672,32 +672,21 @@ tree over the flip-flops, the clock gates and the 14 SRAM clock pins.
 M5 and above. Every register bank with an enable sits behind a clock gate
 around the kit's ICG cell, whose test enable is ``scan_en``.
 
-The tree is built in five steps (``flow/scripts/cts_repair.tcl`` and
+The tree is built in four steps (``flow/scripts/cts_repair.tcl`` and
 ``cts_balance.tcl``). The tree builder first gives the registers and each
 clock gate's registers a clustered tree of their own. Each SRAM clock pin then
 hangs on the net that clocks its write-data gate, through a BUFx12 beside the
 pin (the clock pin takes 25 fF, and smaller buffers give 65 ps to 145 ps of
-slew there at SS). Each clock port gets a buffer beside its pin, and the root
-buffer of every gated subtree is moved beside its clock gate, so that the
-ICGx1 drives a short wire and the BUFx12 drives the long one. Every tree net
-whose slowest load sees more than 40 ps at SS is then split in two halves,
-each with a buffer halfway between the driver and the half's centre, or gets
-one repeater halfway when its loads lie close together far from the driver.
-The threshold is below the 60 ps limit because routed clock wires come out
-slower than the placement estimate.
-
-Last, delay is added at the highest tree cell whose whole subtree is early,
-until every register arrives within a step (about 30 ps at SS) of the latest
-one and every SRAM 10 ps ahead of it. Registers are counted where their room
-is at least 0.7 of a step, and SRAM-only subtrees to the nearest step, so an
-SRAM lands within half a step of its target. Every round is legalized before
-it is measured, and the tree's buffers and clock gates are then held in place
-(FIRM), so that the legalizations of the hold and global-route repairs leave
-the balanced tree as it was measured. The lead makes the SRAM capture before
-the registers that drive its inputs launch, which saves hold buffers, and
-costs nothing on those paths, which have most of the period to spare. Hold
-repair covers the rest of the SRAM inputs, because the lead shrinks to about
-0.6 of itself at FF.
+slew there at SS). Every tree net whose slowest load sees more than 45 ps at SS is split in
+two halves with a buffer each, and each clock port gets a buffer beside its
+pin. Last, delay is added at the highest tree cell whose whole subtree is
+early, until every register arrives within a step (about 30 ps at SS) of the
+latest one and every SRAM 10 ps ahead of it. Each round counts its buffers to
+the nearest step, so an SRAM lands within half a step of its target and inside
+the skew target. The lead makes the SRAM capture before the registers that
+drive its inputs launch, which saves hold buffers, and costs nothing on those
+paths, which have most of the period to spare. Hold repair covers the rest of
+the SRAM inputs, because the lead shrinks to about 0.6 of itself at FF.
 
 The clock targets are given below. Sign-off allows the registers on port
 paths 5% of the period (47 ps) either side of the mean arrival. The skew

@@ -67,7 +67,6 @@ proc balance_arrival {iterm} {
 # Least room (target less arrival) over every sink below a tree cell
 proc balance_room {owner} {
     set room 1e9
-    set registers 0
     if {[dict exists $::balance_sinks $owner]} {
         foreach iterm [dict get $::balance_sinks $owner] {
             set arrival [balance_arrival $iterm]
@@ -77,8 +76,6 @@ proc balance_room {owner} {
             set target $::balance_target
             if {[[[$iterm getInst] getMaster] isBlock]} {
                 set target [expr {$target - $::balance_sram_lead}]
-            } else {
-                set registers 1
             }
             set room [expr {min($room, $target - $arrival)}]
         }
@@ -86,11 +83,9 @@ proc balance_room {owner} {
     if {[dict exists $::balance_children $owner]} {
         foreach child [dict get $::balance_children $owner] {
             set room [expr {min($room, [balance_room $child])}]
-            set registers [expr {$registers || [dict get $::balance_registers $child]}]
         }
     }
     dict set ::balance_rooms $owner $room
-    dict set ::balance_registers $owner $registers
     return $room
 }
 
@@ -110,15 +105,12 @@ proc balance_insert {inst count} {
     }
 }
 
-# A subtree of SRAM clock pins alone is counted to the nearest step. In R11's
-# tree those pins, counted like the registers, were the earliest sinks, up to
-# 0.7 of a step below their target.
-proc balance_count {room {rounding 0.3}} {
+proc balance_count {room} {
     # A subtree without a timed sink (room 1e9) is left alone
     if {$room <= $::balance_tolerance || $room >= 1e8} {
         return 0
     }
-    return [expr {int(floor($room / $::balance_step + $rounding))}]
+    return [expr {int(floor($room / $::balance_step + 0.3))}]
 }
 
 # Early sinks that share a net with later ones get a buffer of their own,
@@ -137,8 +129,7 @@ proc balance_sinks_of {owner added} {
         if {[[[$iterm getInst] getMaster] isBlock]} {
             set target [expr {$target - $::balance_sram_lead}]
         }
-        set rounding [expr {[[[$iterm getInst] getMaster] isBlock] ? 0.5 : 0.3}]
-        set count [balance_count [expr {$target - $arrival - $added}] $rounding]
+        set count [balance_count [expr {$target - $arrival - $added}]]
         if {$count > 0} {
             dict lappend classes $count $iterm
         }
@@ -188,8 +179,7 @@ proc balance_descend {owner added} {
         return
     }
     foreach child [dict get $::balance_children $owner] {
-        set rounding [expr {[dict get $::balance_registers $child] ? 0.3 : 0.5}]
-        set count [balance_count [expr {[dict get $::balance_rooms $child] - $added}] $rounding]
+        set count [balance_count [expr {[dict get $::balance_rooms $child] - $added}]]
         if {$count > 0} {
             lappend ::balance_plan [list cell $child $count]
         }
@@ -219,15 +209,10 @@ proc balance_spread {root_net} {
 # The tree builder let one net drive 11 leaf buffers over 50 x 55 um (116 ps
 # at SS in R07's tree, against the limit of 60 ps at TT). A net whose slowest
 # load is over the threshold has its loads split in two halves along its
-# wider side. Each half gets a buffer halfway between the driver and the
-# half's centre: R11 put them at the centres and left the driver's wires
-# long (82.8 ps at a split buffer's input, routed, SS). A net whose loads lie
-# close together far from the driver gets one repeater halfway instead. The
-# threshold is under the limit because routed wires came out slower than the
-# placement estimate.
+# wider side, and each half gets a buffer at its centre, so both halves gain
+# the same delay and the balancing below evens out the rest.
 set ::split_buffer    BUFx12_ASAP7_75t_L
-set ::split_threshold 40.0
-set ::split_rounds    6
+set ::split_threshold 45.0
 
 proc split_loads {net} {
     set loads {}
@@ -252,68 +237,28 @@ proc split_slowest {net} {
     return $slowest
 }
 
-proc split_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set box [$iterm getBBox]
-            return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-                [[[$iterm getInst] getMaster] getName]]
-        }
-    }
-    return ""
-}
-
-# A buffer for some loads of a net, on the line from the driver to their
-# centre. A clock gate drives weakly, so its buffer stands within 3 um of it.
-proc split_buffer_for {net part driver} {
-    lassign $driver driver_x driver_y driver_master
-    set pins {}
-    set sum_x 0
-    set sum_y 0
-    foreach load $part {
-        lassign $load iterm x y
-        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set centre_x [expr {double($sum_x) / [llength $part]}]
-    set centre_y [expr {double($sum_y) / [llength $part]}]
-    set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
-    set fraction 0.5
-    if {[string match ICG* $driver_master] && $distance > 0} {
-        set fraction [expr {min(0.5, [ord::microns_to_dbu 3.0] / $distance)}]
-    }
-    set x [expr {$driver_x + $fraction * ($centre_x - $driver_x)}]
-    set y [expr {$driver_y + $fraction * ($centre_y - $driver_y)}]
-    set name "clksplit_$::split_count"
-    insert_buffer -buffer_cell $::split_buffer -net [get_nets [$net getName]] -load_pins $pins \
-        -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
-        -buffer_name $name -net_name ${name}_net
-    incr ::split_count
-}
-
 proc split_net {net} {
     set loads [split_loads $net]
-    set driver [split_driver $net]
-    if {$driver eq ""} {
-        return
-    }
-    lassign $driver driver_x driver_y
     set xs [lmap load $loads {lindex $load 1}]
     set ys [lmap load $loads {lindex $load 2}]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set centre_x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
-    set centre_y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
-    set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
-    if {[llength $loads] < 2 || $width + $height < $distance} {
-        split_buffer_for $net $loads $driver
-        return
-    }
-    set loads [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set loads [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
     set half [expr {[llength $loads] / 2}]
     foreach part [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
-        split_buffer_for $net $part $driver
+        set pins {}
+        set sum_x 0
+        set sum_y 0
+        foreach load $part {
+            lassign $load iterm x y
+            lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set name "clksplit_$::split_count"
+        insert_buffer -buffer_cell $::split_buffer -net [get_nets [$net getName]] -load_pins $pins \
+            -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $part]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $part]}]]] \
+            -buffer_name $name -net_name ${name}_net
+        incr ::split_count
     }
 }
 
@@ -344,38 +289,7 @@ foreach port {core_clk fab_clk} {
     puts [format "CTS split: %s buffered beside its pin at (%.1f, %.1f)" $port $x $y]
 }
 
-# Clock gates stand by their enable logic and the builder puts their
-# subtree's root at the subtree's centre, so an ICGx1 drove 30 um of wire in
-# R11 (92.6 ps at the root's input, routed, SS). A root buffer more than 5 um
-# from its gate is moved beside it, and drives the long wire instead.
-set moved 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set output [$inst findITerm GCLK]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
-    set loads [split_loads $net]
-    if {[llength $loads] != 1} {
-        continue
-    }
-    set root [[lindex $loads 0 0] getInst]
-    if {![string match BUF* [[$root getMaster] getName]]} {
-        continue
-    }
-    lassign [$inst getLocation] gate_x gate_y
-    lassign [$root getLocation] root_x root_y
-    if {abs($root_x - $gate_x) + abs($root_y - $gate_y) > [ord::microns_to_dbu 5.0]} {
-        $root setLocation [expr {$gate_x + [[$inst getMaster] getWidth]}] $gate_y
-        incr moved
-    }
-}
-puts "CTS split: $moved subtree roots moved beside their clock gates"
-
-for {set round 1} {$round <= $::split_rounds} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -placement
     set over {}
     foreach port {core_clk fab_clk} {
@@ -396,7 +310,7 @@ for {set round 1} {$round <= $::split_rounds} {incr round} {
             }
         }
         foreach net [lsort -unique $nets] {
-            if {[llength [split_loads $net]] >= 1 && [split_slowest $net] > $::split_threshold} {
+            if {[llength [split_loads $net]] >= 2 && [split_slowest $net] > $::split_threshold} {
                 lappend over $net
             }
         }
@@ -405,12 +319,7 @@ for {set round 1} {$round <= $::split_rounds} {incr round} {
     if {[llength $over] == 0} {
         break
     }
-    # Timing is brought up to date before each split. Without it, the nets
-    # that the round's earlier splits made were timed with no slew at their
-    # new drivers and 60 ps at their loads (R12's tree), and were split again
-    # in every round, up to six deep.
     foreach net $over {
-        split_slowest $net
         split_net $net
     }
 }
@@ -418,12 +327,6 @@ for {set round 1} {$round <= $::split_rounds} {incr round} {
 # ============================================================================
 # Balancing
 # ============================================================================
-
-# Each round is measured on legal places. R11 balanced the tree to 45.9 ps
-# before legalization, which then moved the stacked balancing buffers by up
-# to 15 um, and the spread was 75.9 ps at the end of the stage (placement
-# parasitics, SS).
-detailed_placement
 
 set root [$block findNet core_clk]
 # A buffer is taken to add more delay than it does, so that a round falls
@@ -443,7 +346,6 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         set ::balance_target $latest
     }
     set ::balance_rooms [dict create]
-    set ::balance_registers [dict create]
     balance_room ""
     set ::balance_plan {}
     balance_descend "" 0.0
@@ -464,7 +366,6 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
             balance_insert_sinks $what $count
         }
     }
-    detailed_placement
 
     # The next round's step is the delay that 90% of the balancing buffers
     # stay under, so that few subtrees overshoot
@@ -487,22 +388,3 @@ estimate_parasitics -placement
 lassign [balance_spread $root] earliest latest count
 puts [format "CTS balance: %d buffers, %d sinks from %.1f to %.1f ps (%.1f ps)" $::balance_count $count $earliest $latest \
     [expr {$latest - $earliest}]]
-
-# ============================================================================
-# Tree held in place
-# ============================================================================
-
-# The tree's buffers and clock gates are made FIRM, so that the legalizations
-# after the hold and global-route repairs, which move cells by up to 90 um,
-# leave the balanced tree where it was measured
-set held 0
-foreach port {core_clk fab_clk} {
-    balance_walk [$block findNet $port]
-    dict for {inst owner} $::balance_parent {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus FIRM
-            incr held
-        }
-    }
-}
-puts "CTS balance: $held tree cells held in place"

@@ -190,18 +190,14 @@ source [file join [file dirname [info script]] cts_balance.tcl]
 # Timing repair
 # ============================================================================
 
-# Routing took about 60 ps from the worst setup paths of R12 against the
-# placement estimate, and its worst routed path, -59.1 ps, carried four HB4
-# hold buffers of this stage (340 ps). Setup is repaired here to 20 ps, and a
-# hold buffer may not leave a path with less than 40 ps of setup slack.
-repair_timing_helper -setup -setup_margin 20
+repair_timing_helper -setup
 
 # Every SRAM input needs about 50 ps of hold at the fast corner, which took
 # the buffer limit (RSZ-0060) with plain buffers. The HB delay cells are freed
 # for this step alone, and the limit is raised.
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
-repair_timing_helper -hold -max_buffer_percent 40 -setup_margin 40
+repair_timing_helper -hold -max_buffer_percent 40
 set_dont_use $delay_cells
 
 # Slew and capacitance again, so that no hold buffer is left driving a long net

@@ -41,7 +41,6 @@ global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
 estimate_parasitics -global_routing
 
-report_clock_skew -setup
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min

@@ -53,34 +53,11 @@ proc spread {names edge layer from to offset pitch} {
 }
 
 # Pin positions are frozen with the outline, so they hold whatever the macro
-# columns do. The spans are those of the floorplan at RTL freeze: the west
-# pins from 1 um to 167 um above the core's south edge, the AHB pins from the
-# west edge of its west strip, the scan pins to the east edge of its output
-# column. That plan gave its three logic strips the core width short of the
-# first cut in proportion, and the sum below repeats its arithmetic in the
-# same order, so that every pin rounds to the same track.
-set west_span {1.0 167.0}
-set ahb_from  16.720
-set first_cut {input 16.72 0 west 14.0 1 twiddle 16.72 0 set_a 8.36 0 engine 40.0 1 set_b 8.36 0 output 16.72 0 east 14.0 1}
-set first_sum 0.0
-set strip_sum 0.0
-foreach {name width strip} $first_cut {
-    set first_sum [expr {$first_sum + $width}]
-    if {$strip} {
-        set strip_sum [expr {$strip_sum + $width}]
-    }
-}
-set scan_to $core_x
-foreach {name width strip} $first_cut {
-    if {$strip} {
-        set width [expr {$width + ($core_w - $first_sum) * $width / $strip_sum}]
-    }
-    set scan_to [expr {$scan_to + $width}]
-    if {$name eq "output"} {
-        break
-    }
-}
-set scan_to [expr {$scan_to - $core_x}]
+# columns do. The spans are those of the floorplan at RTL freeze, in um from
+# the core's south-west corner.
+set west_span  {1.0 167.0}
+set ahb_from   16.720
+set scan_to    116.9690588
 
 # West: sample input and tap stream on M6
 set bottom [expr {$core_y + [lindex $west_span 0]}]
