@@ -17,8 +17,13 @@ floorplan candidates P and R, and R10c is candidate P through the planned
 clock tree (``runs/r10_floorplan_candidates/record.rst``). R10 is the first
 sign-off of that floorplan and tree (``runs/r10_base_signoff/record.rst``), and
 R11 the first with the ECO stage in ``make signoff``
-(``runs/r11_base_signoff/record.rst``). Revision final has been taken through
-its floorplan only, on R11's pins (``runs/final_pins/record.rst``).
+(``runs/r11_base_signoff/record.rst``). R12 balances the tree on legal places
+and holds it FIRM (``runs/r12_tree_held/record.rst``), and R13 and R14 run
+two trees on R12's placement (``runs/r13_r14_tree/record.rst``); their
+figures are OpenRCX's before the ECO stage, but for R14, which stopped after
+global route (flow's own figures). R15 is R11's layout with the ECO stage's
+third round, the first SIGNOFF PASS (``runs/r15_base_signoff/record.rst``).
+Revision final's floorplan on R11's pins is in ``runs/final_pins/record.rst``.
 Timing is at
 SS for setup and FF for hold, in ps. Area is the placed standard-cell area. R01 and R04 are
 synthesis and placement studies of the RTL, the others runs of the flow on the
@@ -44,4 +49,8 @@ R10b   base       tree        stopped   \-        \-        \-         \-      \
 R10c   base       tree        -1.9      \-        -11.1     \-         \-      \-
 R10    base       sign-off    -1.4      -1.4      -6.5      0          0       7,181
 R11    base       sign-off    +21.3     0         -5.2      0          0       7,237
+R12    base       finish      -59.1     -398.3    -8.7      0          0       \-
+R13    base       finish      -33.1     -684.6    -19.9     0          0       \-
+R14    base       global rt.  -300.5    -2,218    -81.6     0          \-      \-
+R15    base       sign-off    +21.2     0         +1.35     0          0       7,237
 ====== ========== =========== ========= ========= ========= ========== ======= =============

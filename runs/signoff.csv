@@ -1,0 +1,15 @@
+name,figure,value
+seimas_fdc,bench_block_cycles,4407
+seimas_fdc,cell_area_um2,7237.1
+seimas_fdc,core_area_um2,21924.7
+seimas_fdc,die_area_um2,23233.6
+seimas_fdc,excepted_endpoints,590
+seimas_fdc,exceptions,15
+seimas_fdc,hold_slack_ns,0.00135
+seimas_fdc,max_delays_ns,10.941
+seimas_fdc,period_ns,0.941
+seimas_fdc,power_mw,100.974
+seimas_fdc,setup_slack_ns,0.021228
+seimas_fdc,synth_cells,41997
+seimas_fdc,timed_endpoints,30052
+seimas_fdc,wire_length_um,353167
