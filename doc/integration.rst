@@ -22,10 +22,9 @@ supply pins VDD and VSS. Both revisions share the outline and the pin map, so
 the chip floorplan does not change when revision ``final`` replaces revision
 ``base``.
 
-Figures from a run name it. R07 is the routed layout of revision base that
-was rebuilt from a clean checkout and taken through the whole sign-off. It
-is not signed off (README, section Status), so its figures describe the
-slice as it stands and will change with the signed layout.
+Figures from a run name it. R15 is the signed layout of revision base
+(SIGNOFF PASS, README, section Status). R07 is an earlier routed layout of
+revision base, whose figures are given where R15 has not measured them.
 
 Ports and budgets
 =================
@@ -89,25 +88,25 @@ insertion delay. The Liberty models give the insertion delay of each clock as
 the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its pin
 (section `Views`_).
 
-R07's insertion delay of each clock in mode ``func`` is given below, as the
-late rising arrival at the flip-flops and SRAM clock pins with sign-off's
-parasitics (``runs/r07_first_signoff_52/clocks.txt``).
+R15's insertion delay of each clock in mode ``func`` is given below, as the
+late rising arrival at the flip-flops, clock gates and SRAM clock pins with
+sign-off's parasitics (``runs/r15_base_signoff/clocks.txt``).
 
 ========= ======= ============== ============ ==============
 Clock     Corner  Earliest (ps)  Mean (ps)    Latest (ps)
 ========= ======= ============== ============ ==============
-core_clk  SS      279.3          346.3        429.3
-core_clk  TT      205.1          255.9        321.8
-core_clk  FF      163.8          204.9        261.3
-fab_clk   SS      145.1          163.7        174.8
-fab_clk   TT      105.3          119.6        128.1
-fab_clk   FF      82.7           94.5         101.6
+core_clk  SS      530.4          560.5        620.2
+core_clk  TT      395.0          417.0        459.0
+core_clk  FF      316.5          334.7        366.5
+fab_clk   SS      153.7          161.9        169.4
+fab_clk   TT      111.7          118.4        123.6
+fab_clk   FF      88.0           93.7         97.7
 ========= ======= ============== ============ ==============
 
-In R07 the ``core_clk`` port registers stood within 45.2 ps of the mean at SS
-(limit 47.05 ps). R07 predates the clock tree steps of the specification
-(section Clocks), so the spread over all its ``core_clk`` sinks (150.0 ps at
-SS) is above the skew target of 47 ps.
+In R15 the ``core_clk`` port registers stood within 23.7 ps of one another
+at SS (sign-off's port skew, limit 47 ps). The spread over all ``core_clk``
+sinks is 89.8 ps at SS, above the project's skew target of 47 ps
+(specification, section Clocks), which the README lists as a miss.
 
 Resets
 ======

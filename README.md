@@ -9,9 +9,9 @@ the first 64 samples of each block against the previous block's tail. The
 slice is implemented flat as `seimas_fdc` in ASAP7 at 1.0625 GHz with 14 SRAM
 macros.
 
-<img src="runs/r11_base_signoff/layout.png" width="300" alt="Routed layout of revision base">
+<img src="runs/r15_base_signoff/layout.png" width="300" alt="Routed layout of revision base">
 
-*Revision base routed (run R11): die 134.244 x 173.070 um, core 129.924 x 168.750 um. From west to east: input column, west strip, twiddle column and set A back to back, engine strip, set B and output column back to back, east strip.*
+*Revision base routed (run R15): die 134.244 x 173.070 um, core 129.924 x 168.750 um. From west to east: input column, west strip, twiddle column and set A back to back, engine strip, set B and output column back to back, east strip.*
 
 ## Status
 
@@ -23,64 +23,59 @@ follows the data flow (specification, section Floorplan): the candidates
 are compared in `runs/r10_floorplan_candidates/record.rst`, and the review of
 the new plan is in `doc/design_review.rst`.
 
-Revision base has been rebuilt by `make signoff` from a clean checkout with
-an empty HOME (run R11, at 8 threads) to GDS, through the ECO stage, the
-whole sign-off and the project's own checks. The flow stages ran from commit
-c32d167 (90.8 minutes). The ECO stage stopped twice, and each stop was fixed
-at its cause (commits ee686be and 73c7ff0); `make signoff` then ran again in
-the same clone brought to each new commit, and only the ECO stage, the
-sign-off and the own checks ran again (the last time 60.8 minutes, at
-73c7ff0). Later commits change no stage input but `flow/scripts/pins.tcl`,
-which puts five scan pins back on R07's tracks
-(`runs/r11_base_signoff/record.rst`).
-
-Revision base is **not signed off**. Sign-off ended SIGNOFF OPEN with 26
-checks passing and no failure: hold at FF misses by 5.2 ps at one endpoint,
-and the record row waits for a run that passes; both stand in
-`signoff/pending`. The own clock report fails: the `core_clk` skew is
-89.8 ps at SS against its target of 47 ps, and six tree pins are over 60 ps
-at SS (92.6 ps), three at TT. Bumps, scan shift, four-state reset and the
-floorplan check pass.
+Revision base gives **SIGNOFF PASS** (run R15, `runs/r15_base_signoff/record.rst`).
+Its flow stages are R11's: a clean checkout rebuilt them with an empty HOME
+at 8 threads (R11, commit c32d167, 90.8 minutes), and commit 060b1ec has the
+same stage inputs, so `make signoff-base` in that clone ran only the ECO
+stage, the sign-off and the own checks again. The ECO stage's third round met
+hold, and the recording run (`signoff run --record`) wrote
+`runs/signoff.csv` and ended SIGNOFF PASS with 27 checks passing. Of the own
+checks, bumps, scan shift, four-state reset and the floorplan check pass. The
+own clock report fails: the `core_clk` skew is 89.8 ps at SS against its
+target of 47 ps, and six tree pins are over 60 ps at SS (92.6 ps), three at
+TT and one at FF, though every flip-flop and SRAM clock pin is under 60 ps.
+Four trees were tried for both targets (R10, R11, R12, R13), each recorded
+in `runs/` with its figures and cause, and both misses stand in
+`signoff/pending` with the best figure. So revision base is signed off by
+the command, and two of the project's own clock targets are missed.
 
 Revision final adds a carrier-offset rotator after the cross-fade
 (specification, section Revision final). It is kept as patches in `eco/`,
 which `make final-copy` applies to a copy of the project in `build/final`, so
 that the files of revision base stay as they are. The patched copy passes the
-rotator's unit bench and all 13 runs of the testbench with the rotator's
-additions (enable off equals revision base, steps against the model, phase
-continuity, registers, resets and the workload at 4,407 cycles a block). It
-synthesizes to 46,946 cells (57.9% starting utilization). Its floorplan takes
-every pin and the outline from revision base's signed database
-(`flow/scripts/pins_copy.tcl`), and the floorplan built from R11's database
-has all 245 pins equal to it (`runs/final_pins/record.rst`). Revision final
-has not been placed, routed or signed off, so it is not signed off either.
+rotator's unit bench, and its sign-off of function (design, all 16 bench
+runs, coverage and mutants, three of them in the rotator) passes
+(`runs/final_signoff/function_checks.txt`). It synthesizes to 46,946 cells,
+57.9% starting utilization in the same outline. Its floorplan takes every pin
+and the outline from revision base's signed database
+(`flow/scripts/pins_copy.tcl`). Revision final has not been signed off.
 
-The targets and the measured results are given below. R11 figures are those of
-the sign-off of the ECO stage's result unless the row says otherwise.
+The targets and the measured results of revision base are given below.
 
 | Target                                   | Limit                 | Measured                         | Run            |
 |------------------------------------------|-----------------------|----------------------------------|----------------|
-| Block period (`bench_block_cycles`)      | at most 4,608 cycles  | 4,407 cycles                     | R11            |
-| Cells, revision base                     | about 46,000          | 41,997 synthesized, 48,060 placed | R11           |
-| Setup at SS, func, routed                | met                   | +21.3 ps after the ECO stage (+3.6 ps before) | R11 |
-| Hold at FF and TT, func, routed          | met                   | -5.2 ps at 1 endpoint at FF, +6.7 ps at TT (open) | R11 |
-| Slew, capacitance, fanout                | Liberty and SDC limits | met (20 pins at SS over 320 ps before the ECO stage) | R11 |
-| Scan shift, every chain, final netlist   | pass                  | 8 chains, 6,894 flip-flops, pass | R11 |
-| Four-state reset simulation              | no unknown control output | 0 unknown values, 5 of 5 pass | R11 |
-| Port skew at the core port registers     | at most 47 ps         | 23.8 ps at SS                    | R11            |
-| Clock-pin slew at TT (sign-off)          | at most 60 ps         | 32.9 ps                          | R11            |
-| Skew of `core_clk` at SS, func           | at most 47 ps         | 89.8 ps (open) | 89.8 ps (open)RUN |
-| Slew at every clock tree pin, all corners | at most 60 ps        | 92.6 ps at SS at 6 pins, 75.8 ps at TT (open); sinks 38.4 ps | 89.8 ps (open)RUN |
-| Static IR drop per rail, worst bumps     | at most 3%            | 1.46% VDD, 1.63% VSS (estimate)  | R11            |
-| DRC, LVS, routing                        | clean                 | DRC and LVS clean, no router violation | R11      |
-| Starting utilization                     | 52%                   | 52.1% (52.0% at freeze)          | R11 floorplan check |
-| Outline aspect ratio                     | at most 1.3:1         | core 129.924 x 168.750 um, 1.299:1 | R11 floorplan check |
-| Macro joints                             | at least 0.048 um     | 9 joints at 0.048 um             | R11 floorplan check |
-| SLVT share of cells                      | at most 32%           | 4.5% (2,167 of 48,060) | R11 floorplan check |
-| Routing layers                           | signals M1 to M7      | M2 to M7 used, none above        | R11            |
-| Coverage, lines and branches             | at least 90%          | 99.8%, 99.7%                     | R11            |
-| Mutants caught, all and control          | 26 of 30, 14 of 20    | 30 of 30, 20 of 20               | R11            |
-| Power, workload                          | \-                    | 101.0 mW (estimate)              | R11            |
+| Block period (`bench_block_cycles`)      | at most 4,608 cycles  | 4,407 cycles                     | R15            |
+| Cells, revision base                     | about 46,000          | 41,997 synthesized, 48,062 placed | R15           |
+| Setup at SS, func, routed                | met                   | +21.2 ps (+3.6 ps before the ECO stage) | R15     |
+| Hold at every corner, routed             | met                   | +1.35 ps (-3.8 ps before the ECO stage) | R15     |
+| Slew, capacitance, fanout                | Liberty and SDC limits | met                             | R15            |
+| Scan shift, every chain, final netlist   | pass                  | 8 chains, 6,894 flip-flops, pass | R15            |
+| Four-state reset simulation              | no unknown control output | 0 unknown values, 5 of 5 pass | R15           |
+| Port skew at the core port registers     | at most 47 ps         | 23.7 ps at SS                    | R15            |
+| Clock-pin slew at TT (sign-off)          | at most 60 ps         | met                              | R15            |
+| Skew of `core_clk` at SS, func           | at most 47 ps         | 89.8 ps (missed, pending)        | R15            |
+| Slew at every clock tree pin, all corners | at most 60 ps        | 92.6 ps at SS at 6 pins (missed, pending); sinks 38.4 ps | R15 |
+| Static IR drop per rail, worst bumps     | at most 3%            | 1.46% VDD, 1.63% VSS (estimate)  | R15            |
+| DRC, LVS, routing                        | clean                 | DRC and LVS clean, no router violation | R15      |
+| Die area                                 | at most 23,234 um2    | 23,234 um2                       | R15            |
+| Starting utilization                     | 52%                   | 52.1% (52.0% at freeze)          | R15 floorplan check |
+| Outline aspect ratio                     | at most 1.3:1         | core 129.924 x 168.750 um, 1.299:1 | R15 floorplan check |
+| Macro joints                             | at least 0.048 um     | 9 joints at 0.048 um             | R15 floorplan check |
+| SLVT share of cells                      | at most 32%           | 4.5% (2,167 of 48,062)           | R15 floorplan check |
+| Routing layers                           | signals M1 to M7      | M2 to M7 used, none above        | R15            |
+| Coverage, lines and branches             | at least 90%          | 99.8%, 99.7%                     | R15            |
+| Mutants caught, all and control          | 26 of 30, 14 of 20    | 30 of 30, 20 of 20               | R15            |
+| Power, workload                          | \-                    | 101.0 mW (estimate)              | R15            |
 | Output SNR, model, noise at -12 dBFS     | \-                    | 59.5 dB                          | model check    |
 
 Figures through the SRAM macros (timing, power, IR drop) rest on their
@@ -89,19 +84,26 @@ estimates.
 
 ## Known weaknesses
 
-- Revision base is not signed off. R11 ended SIGNOFF OPEN: hold at FF misses by 5.2 ps at one SRAM write-data pin after the ECO stage's second round, and the record row waits for a run that passes.
-- The skew target of `core_clk` (47 ps at SS) is missed. The tree is
-  balanced on placement parasitics (45.9 ps in R11), and routing spreads the
-  arrivals further (R10: 66.4 ps placed, 94.1 ps routed). A balancing step on
-  global-route parasitics, or one in the ECO stage on the extracted layout,
-  has not been written.
-- The split step of the tree places a split's buffers at the centre of their
-  loads, so a long wire from the driver stays on one net; one tree pin below
-  the port buffer stood at 65.1 ps at SS in R10.
-- Each ECO round reroutes every net on a cell within 3 um of a changed cell
-  (7,607 nets for 43 cells in R11), which moves a few hold paths, and a
-  third round stopped in its slew repair (RSZ-0074), so the stage runs two
-  rounds at most.
+- The skew target of `core_clk` (47 ps at SS) is missed by every tree tried.
+  Placement balanced the trees to 38 ps to 46 ps, and routing spread them to
+  89.8 ps (R11, R15) to 165.2 ps (R13). Holding the balanced tree FIRM (R12,
+  R13) kept its balance through the tree stage but stretched the leaf nets
+  of flip-flops that later legalizations moved, and made the routed tree
+  worse. A balancing step on global-route or extracted parasitics has not
+  been written.
+- Tree pins behind ICGx1 clock gates and at split-buffer inputs reach
+  92.6 ps at SS (the limit is 60 ps at every corner). Moving each subtree's
+  root beside its gate (R12, R13) gave worse routed wires on those nets.
+- The tree stage's split rounds give different results at different thread
+  counts (R12 scratch runs), so a change of `NUM_CORES` changes the layout.
+- The pins of revision base are R11's, and five scan pins stand one M4 track
+  east of the freeze plan's (`runs/r11_base_signoff/pins_r07_r11.txt`).
+- The ECO stage's third round in R15 left out its slew repair (RSZ-0074, a
+  global route that reaches one of a net's two pins after the previous
+  detailed route); sign-off found no slew miss.
+- The global-route stage's last legalization, after the hold repair, moved
+  cells by 1,767 um in all in R11 and 3,612 um on R12's placement (R14),
+  where it left setup 250 ps worse than its own repair had.
 - The bump alignment at which the IR drop is judged is one of a range with
   the fewest bumps, and the other end of the range has not been run (review
   finding DR-19).
@@ -118,11 +120,8 @@ estimates.
 - In shift mode OpenSTA passes no rising edge through a clock gate whose
   test enable is held at 1, so `clock-report` leaves those sinks out of
   shift-mode latency and skew and counts them; sign-off times them.
-- Revision final has no layout past its floorplan, so neither its sign-off
-  (`signoff/seimas_fdc_final.toml`) nor the pin comparison of the two signed
-  databases has run. The rows of `signoff/pending` are keyed `seimas_fdc`,
-  which does not cover the name `seimas_fdc_final`.
-
+- Revision final is not signed off, and the rows of `signoff/pending` name
+  revision base (`seimas_fdc`) only.
 ## Tools
 
 The project needs the sign-off command `signoff` (the project's sign-off: only
