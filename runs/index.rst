@@ -23,7 +23,8 @@ two trees on R12's placement (``runs/r13_r14_tree/record.rst``); their
 figures are OpenRCX's before the ECO stage, but for R14, which stopped after
 global route (flow's own figures). R15 is R11's layout with the ECO stage's
 third round, the first SIGNOFF PASS (``runs/r15_base_signoff/record.rst``).
-Revision final's floorplan on R11's pins is in ``runs/final_pins/record.rst``.
+Revision final's floorplan on R11's pins is in ``runs/final_pins/record.rst``,
+and R15F is its first sign-off (``runs/final_signoff/record.rst``).
 Timing is at
 SS for setup and FF for hold, in ps. Area is the placed standard-cell area. R01 and R04 are
 synthesis and placement studies of the RTL, the others runs of the flow on the
@@ -53,4 +54,5 @@ R12    base       finish      -59.1     -398.3    -8.7      0          0       \
 R13    base       finish      -33.1     -684.6    -19.9     0          0       \-
 R14    base       global rt.  -300.5    -2,218    -81.6     0          \-      \-
 R15    base       sign-off    +21.2     0         +1.35     0          0       7,237
+R15F   final      sign-off    +0.5      0         -0.165    0          0       7,959
 ====== ========== =========== ========= ========= ========= ========== ======= =============

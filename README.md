@@ -48,7 +48,16 @@ runs, coverage and mutants, three of them in the rotator) passes
 (`runs/final_signoff/function_checks.txt`). It synthesizes to 46,946 cells,
 57.9% starting utilization in the same outline. Its floorplan takes every pin
 and the outline from revision base's signed database
-(`flow/scripts/pins_copy.tcl`). Revision final has not been signed off.
+(`flow/scripts/pins_copy.tcl`). Revision final was taken through its flow, ECO stage and sign-off in run
+R15F (`runs/final_signoff/record.rst`), with its pins and outline from R15's
+signed layout. It is **not signed off**: sign-off ended SIGNOFF FAIL with 27
+checks passing, the frozen pins, pin order and outline among them, because
+hold misses by 0.165 ps at one SRAM write-data pin at FF and its record row is
+missing; both stand in `signoff/pending`. `make pin-compare` finds all 245
+pins of the two signed databases equal. Its bumps, scan shift, four-state and
+floorplan checks pass, and its clock report fails (skew 115.7 ps at TT, tree
+pins up to 78.4 ps, and no report at SS). Release 1.0 has not been made,
+since revision final is open.
 
 The targets and the measured results of revision base are given below.
 
@@ -120,8 +129,13 @@ estimates.
 - In shift mode OpenSTA passes no rising edge through a clock gate whose
   test enable is held at 1, so `clock-report` leaves those sinks out of
   shift-mode latency and skew and counts them; sign-off times them.
-- Revision final is not signed off, and the rows of `signoff/pending` name
-  revision base (`seimas_fdc`) only.
+- Revision final is not signed off (hold -0.165 ps at one endpoint, no
+  record row), and its views have not been built.
+- `clock_report.tcl` stopped with STA-2204 at SS on revision final's signed
+  database and wrote no report; the cause has not been found.
+- Revision final's run R15F took its synthesis from an earlier run with the
+  same inputs and named R15's floorplan database as its pin source; a clean
+  `make signoff` has not run both revisions in one go.
 ## Tools
 
 The project needs the sign-off command `signoff` (the project's sign-off: only
