@@ -97,8 +97,17 @@ set over_lines {}
 proc over_line {clock pin slew} {
     set net [get_nets -quiet -of_objects $pin]
     set driver ""
+    # The driver is a cell's output, or the clock port on the root net
     if {$net ne ""} {
-        set driver [get_full_name [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]]
+        set outputs [get_pins -quiet -of_objects $net -filter "direction == output"]
+        set ports   [get_ports -quiet -of_objects $net]
+        if {[llength $outputs]} {
+            set driver [get_full_name [lindex $outputs 0]]
+        } elseif {[llength $ports]} {
+            set driver "port [get_full_name [lindex $ports 0]]"
+        } else {
+            set driver "none"
+        }
     }
     return [format "%-8s %8.1f %s net %s driver %s" $clock $slew [get_full_name $pin] \
         [expr {$net ne "" ? [get_full_name $net] : "-"}] $driver]

@@ -133,8 +133,11 @@ proc pins_without_access {} {
 # pins after the second round's detailed route), and the second round's
 # rerouting had left one hold miss (-5.2 ps). The slew repair of a round
 # that meets RSZ-0074 is left out, which eco_rounds.txt notes, and sign-off
-# judges slew on the result.
-set rounds      [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+# judges slew on the result. In R15F (revision final) the third round still
+# gained and left one hold miss (-0.2 ps), so rounds go on up to five while
+# a miss remains; a layout that meets setup and hold stops before the next
+# round, as R15 did after its third.
+set rounds      [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 5}]
 set setup_margin 3
 set hold_margin  3
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
