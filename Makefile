@@ -145,7 +145,10 @@ signoff:
 # and the project's own checks, for the revision of this tree. Every step
 # runs even when one before it fails, and the target fails if any did. The
 # bump list that the sign-off configuration includes must be the one that
-# the floorplan gives.
+# the floorplan gives. SIGNOFF_FLAGS=--record writes the figures of each
+# revision to its tree's runs/signoff.csv (revision final's to
+# build/final/runs/signoff.csv).
+SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF)))
 SIGNED      := $(ECO_RESULTS)
 OWN         := $(BUILD)/own-checks
@@ -155,7 +158,7 @@ signoff-base: signoff-revision
 signoff-revision: eco
 	@mkdir -p $(OWN); status=0; \
 	$(MAKE) --no-print-directory bumps-check || status=1; \
-	signoff run $(SIGNOFF) -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	checks/scan_shift_sim $(SIGNED)/6_final.odb || status=1; \
 	checks/four_state_sim $(SIGNED)/6_final.odb || status=1; \

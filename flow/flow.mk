@@ -46,10 +46,10 @@ endif
 # hash changes, so a stage reruns on new content and never on a new date.
 # Each stamp takes in the one before it.
 # Settings given on make's command line count as inputs, but for the thread
-# count and the names of databases that a check reads. The pin source counts
-# by its listing, not by its name.
+# count, the names of databases that a check reads and the sign-off's
+# flags. The pin source counts by its listing, not by its name.
 TOOLS     = $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
-SETTINGS  = $(filter-out NUM_CORES=% FLOORPLAN_CHECK_ODB=% PLACE_CHECK_ODB=% PIN_SOURCE_ODB=%,$(MAKEOVERRIDES))
+SETTINGS  = $(filter-out NUM_CORES=% FLOORPLAN_CHECK_ODB=% PLACE_CHECK_ODB=% PIN_SOURCE_ODB=% SIGNOFF_FLAGS=%,$(MAKEOVERRIDES))
 
 SYNTH_INPUTS = $(RTL) \
     $(PROJECT_DIR)/constraints/seimas_fdc.sdc \
