@@ -19,7 +19,7 @@ BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(r.replace(' ', '
 EXTRA      := $(shell $(PYTHON) -c "import tomllib; b = tomllib.load(open('$(BENCHES)', 'rb'))['extra_bench'][0]; print(b['top'], *b['files'])" 2>/dev/null)
 EXTRA_RUNS := $(shell $(PYTHON) -c "import tomllib; b = tomllib.load(open('$(BENCHES)', 'rb'))['extra_bench'][0]; print(' '.join(r.replace(' ', ',') for r in b['plusargs']))" 2>/dev/null)
 
-.PHONY: views views-check signoff signoff-revision signoff-base signoff-final pin-compare bumps-check clock-report scan-check four-state-check help test ci cases cases-check model-check bench design-check early signoff-function clean-bench final-copy
+.PHONY: views views-check signoff signoff-revision signoff-base signoff-final pin-compare bumps-check ir-alignments clock-report scan-check four-state-check help test ci cases cases-check model-check bench design-check early signoff-function clean-bench final-copy
 
 help:
 	@echo "make test            what CI runs: lock, design, bench, cases, flow to placement, early sign-off, floorplan check"
@@ -30,6 +30,7 @@ help:
 	@echo "make signoff-base    revision base: full rebuild, ECO stage, sign-off and own checks"
 	@echo "make signoff-final   revision final: final-copy, then the same in build/final"
 	@echo "make pin-compare     pins of the two signed databases, one by one"
+	@echo "make ir-alignments   sign-off's IR check at both ends of the range of worst bump alignments"
 	@echo "make views           hand-off views of the signed database in build/views/REVISION (base or final), and their check"
 	@echo "make final-copy      revision final: a copy of the project in build/final with eco/*.patch applied"
 
@@ -159,6 +160,7 @@ signoff-revision: eco
 	@mkdir -p $(OWN); status=0; \
 	$(MAKE) --no-print-directory bumps-check || status=1; \
 	signoff run $(SIGNOFF) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory ir-alignments || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	checks/scan_shift_sim $(SIGNED)/6_final.odb || status=1; \
 	checks/four_state_sim $(SIGNED)/6_final.odb || status=1; \
@@ -180,6 +182,22 @@ pin-compare:
 	PIN_BASE=$(SIGNED)/6_final.odb PIN_OTHER=$(FINAL_SIGNED)/6_final.odb PIN_REPORT=$(PIN_REPORT) \
 	    openroad -no_init -exit checks/pin_compare.tcl > $(OWN)/pin_compare.log 2>&1 || { tail -5 $(OWN)/pin_compare.log; exit 1; }
 	@tail -1 $(PIN_REPORT)
+
+# The IR check at the two ends of the range of bump alignments that leave
+# each rail the fewest bumps (review finding DR-19): the sign-off's ir check
+# alone, with those bumps in place of the worst alignment's
+IR_ALIGNMENTS := low high
+
+ir-alignments: | $(RESULTS)/2_floorplan.odb
+	@mkdir -p $(OWN); status=0; \
+	for alignment in $(IR_ALIGNMENTS); do \
+	    BUMPS_ALIGNMENT=$$alignment BUMPS_ODB=$(RESULTS)/2_floorplan.odb BUMPS_TOML=$(abspath $(OWN))/bumps_$$alignment.toml \
+	        openroad -no_init -exit flow/scripts/bumps.tcl > $(OWN)/bumps_$$alignment.log 2>&1 || \
+	        { tail -5 $(OWN)/bumps_$$alignment.log; status=1; continue; }; \
+	    signoff run $(SIGNOFF) --only ir -D bumps=$(OWN)/bumps_$$alignment.toml -j $(NUM_CORES) \
+	        --out $(BUILD)/signoff/ir_$$alignment || status=1; \
+	done; \
+	echo "ir-alignments: exit $$status"; exit $$status
 
 bumps-check: | $(RESULTS)/2_floorplan.odb
 	@mkdir -p $(OWN)

@@ -142,8 +142,8 @@ SRAM read and write paths with the lead at SS. The findings are given below.
    * - DR-19
      - With one rail's bumps every 50 um, the fewest bumps over the slice occur over a 20 um range of x offsets, and the worst alignment for the west macros (x = 49.9 um) differs from that for the east macros (x = 30 um).
      - moderate
-     - Open. Sign-off judges one alignment (``bumps.tcl``). The drop at that alignment (R07: 2.14% on VDD) leaves 0.86% of the 3% limit, and the other end of the range has not been run.
-     - not yet covered: a second ``ir`` run at the other end of the range
+     - Sign-off judges the alignment with the fewest straps under the pads (``bumps.tcl``), and ``make ir-alignments`` runs its IR check again at the lowest and the highest x offset of the range. In R16 the high end gave the most drop, 1.71% on VDD and 1.73% on VSS, against 1.46% and 1.63% at the sign-off's alignment. The offsets between them have not been run.
+     - ``make ir-alignments`` (in ``make signoff``)
    * - DR-20
      - The text said that every memory stands between its writer and its reader, but u_tf is written and read by the engine and u_ir's writer and reader both sit east of it.
      - low

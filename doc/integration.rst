@@ -185,20 +185,34 @@ least as many bumps of each rail over the slice. Each rail is judged at its
 own alignment, which no slice sees for both rails at once (with the VSS array
 as below, the VDD array starts at 14.4 um, 48.1 um).
 
-The alignments in ``signoff/seimas_fdc_bumps.toml`` and R07's drop are given
-below. Offsets are from the die's lower left corner to the first bump.
+The alignments in ``signoff/seimas_fdc_bumps.toml`` and the drop of revision
+base's signed layout (R16, the layout of R15) are given below. Offsets are
+from the die's lower left corner to the first bump.
 
 ====== ================ ============== =============== ====================
-Rail   Offset (um)      Bumps          Source points   Static IR drop, R07
+Rail   Offset (um)      Bumps          Source points   Static IR drop, R16
 ====== ================ ============== =============== ====================
-VDD    36.2, 23.1       6 (2 x 3)      108             2.14%
-VSS    39.4, 23.1       6 (2 x 3)      108             1.68%
+VDD    36.2, 23.1       6 (2 x 3)      108             1.46%
+VSS    39.4, 23.1       6 (2 x 3)      108             1.63%
 ====== ================ ============== =============== ====================
+
+Among the alignments with six bumps, the worst for the west macros differs
+from the worst for the east macros (Seimas-FDC review, DR-19), so ``make
+ir-alignments`` runs the sign-off's IR check again with each rail's array at
+the lowest and at the highest x offset of that range. The drops of R16 are
+given below.
+
+============ ================= ================= ========== ==========
+Alignment    VDD offset (um)   VSS offset (um)   VDD drop   VSS drop
+============ ================= ================= ========== ==========
+sign-off     36.2, 23.1        39.4, 23.1        1.46%      1.63%
+low end      34.3, 23.1        34.3, 23.1        1.32%      1.62%
+high end     49.9, 23.1        49.9, 23.1        1.71%      1.73%
+============ ================= ================= ========== ==========
 
 The limit is 3% on each rail. The drop rests on the specification's macro
-power, so it is an estimate. Among the alignments with six bumps, the worst
-for the west macros differs from the worst for the east macros, and only one
-of them has been run (Seimas-FDC review, DR-19, open).
+power, so it is an estimate. The offsets between the ends and the
+sign-off's alignment have not been run.
 
 Views
 =====

@@ -660,8 +660,11 @@ the macros at 4 mW for each 256x128, 3 mW for the 256x64 and 2 mW for each
 
 The core is not a multiple of the bump pitch, so the 32 slices of the chip see
 every alignment of the bump array. The static IR drop is judged at the
-alignment that puts the fewest bumps of each rail over the slice, which covers
-every other.
+alignments that put the fewest bumps of each rail over the slice: the one of
+them with the fewest straps under the pads, which the sign-off reads, and the
+lowest and the highest x offset of that range (``make ir-alignments``), since
+the worst alignment for the west macros is not the worst for the east ones.
+Offsets between those have not been run.
 
 Clocks
 ------

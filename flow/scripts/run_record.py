@@ -7,6 +7,8 @@
 # read), RECORD_DIR the runs/ folder to write, LOG the captured output of
 # the make run (for the sign-off summary lines). Each file written says that
 # it was generated and from which report. A missing report is an error.
+# SIGNOFF_NAME names the sign-off configuration (seimas_fdc by default,
+# seimas_fdc_final for revision final, whose WORK_DIR is build/final).
 
 import os
 import re
@@ -22,7 +24,7 @@ if len(sys.argv) not in (3, 4):
     fail("usage: run_record.py WORK_DIR RECORD_DIR [LOG]")
 work, record = sys.argv[1], sys.argv[2]
 log = sys.argv[3] if len(sys.argv) == 4 else None
-signoff_dir = os.path.join(work, "build/signoff/seimas_fdc")
+signoff_dir = os.path.join(work, "build/signoff", os.environ.get("SIGNOFF_NAME", "seimas_fdc"))
 flow = os.path.join(work, "build/flow")
 results = os.path.join(flow, "results/asap7/seimas_fdc/base")
 reports = os.path.join(flow, "reports/asap7/seimas_fdc/base")
