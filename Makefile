@@ -151,7 +151,7 @@ signoff:
 # build/final/runs/signoff.csv).
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF)))
-SIGNED      := $(ECO_RESULTS)
+SIGNED      := $(ECO2_RESULTS)
 OWN         := $(BUILD)/own-checks
 
 signoff-base: signoff-revision
@@ -174,7 +174,7 @@ signoff-final: final-copy
 	$(MAKE) --no-print-directory -C $(FINAL) signoff-revision
 
 # Every pin of revision final must equal revision base's
-FINAL_SIGNED := $(FINAL_BUILD)/flow/results/asap7/seimas_fdc/eco
+FINAL_SIGNED := $(FINAL_BUILD)/flow/results/asap7/seimas_fdc/eco2
 PIN_REPORT   := $(OWN)/pins_final.txt
 
 pin-compare:

@@ -77,6 +77,7 @@ FINISH_INPUTS = $(STAMPS)/route
 
 ECO_INPUTS = $(STAMPS)/finish \
     $(PROJECT_DIR)/flow/scripts/eco.tcl
+ECO2_INPUTS = $(STAMPS)/eco
 
 define write_stamp
 	@mkdir -p $(STAMPS)
@@ -117,6 +118,9 @@ $(STAMPS)/finish: $(STAMPS)/route FORCE
 
 $(STAMPS)/eco: $(STAMPS)/finish FORCE
 	$(call write_stamp,$(DONT_USE) $(SETTINGS),$(ECO_INPUTS))
+
+$(STAMPS)/eco2: $(STAMPS)/eco FORCE
+	$(call write_stamp,$(DONT_USE) $(SETTINGS),$(ECO2_INPUTS))
 
 FORCE:
 
@@ -168,17 +172,30 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish | $(RESULTS)/5_route.odb
 # ============================================================================
 
 # The ECO stage starts from the final database and writes a variant of its
-# own (eco), which is the layout that make signoff signs. With setup and hold
-# met it changes nothing and only writes the variant.
+# own (eco). With setup and hold met it changes nothing and only writes the
+# variant. Its second pass runs the same script again in a new session on the
+# first pass's result and writes the variant eco2, which is the layout that
+# make signoff signs; where the first pass met setup and hold, the second
+# changes nothing. In R16F (revision final) the first pass's fourth round
+# left one hold miss of 0.11 ps at an SRAM write-data pin, which its hold
+# repair took as mended (3.02 ps) without a buffer on the path, while the
+# same repair in a new session on that result put one there (+27.2 ps).
 ECO_RESULTS  = $(WORK)/results/asap7/seimas_fdc/eco
 ECO_ORFS     = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco
+ECO2_RESULTS = $(WORK)/results/asap7/seimas_fdc/eco2
+ECO2_ORFS    = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco2
 
-eco: $(ECO_RESULTS)/6_final.gds
+eco: $(ECO2_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco | $(RESULTS)/6_final.gds
 	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    ECO_START=$(RESULTS)/6_final.odb
 	$(ECO_ORFS) do-6_report do-gds
+
+$(ECO2_RESULTS)/6_final.gds: $(STAMPS)/eco2 | $(ECO_RESULTS)/6_final.gds
+	$(ECO2_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_START=$(ECO_RESULTS)/6_1_fill.odb
+	$(ECO2_ORFS) do-6_report do-gds
 
 # ============================================================================
 # Supply bumps

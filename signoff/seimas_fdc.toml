@@ -6,13 +6,14 @@ include  = ["signoff/seimas_fdc.limits.toml", "$bumps"]
 design   = "design.json"
 patience = 4
 
-# The layout is the ECO stage's result, which has a results folder of its
-# own, and the synthesized netlist that it must equal is the base flow's.
+# The layout is the ECO stage's second pass (the variant eco2, which has a
+# results folder of its own), and the synthesized netlist that it must equal
+# is the base flow's.
 # The supply bumps are those of the worst alignment (bumps.tcl); make
 # ir-alignments gives the two ends of its range in their place.
 [vars]
 bumps   = "signoff/seimas_fdc_bumps.toml"
-results = "build/flow/results/asap7/seimas_fdc/eco"
+results = "build/flow/results/asap7/seimas_fdc/eco2"
 netlist = "build/flow/results/asap7/seimas_fdc/base"
 
 [files]

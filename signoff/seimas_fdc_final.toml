@@ -9,7 +9,7 @@ name    = "seimas_fdc_final"
 
 # Revision base's signed database, beside the copy in the build folder
 [vars]
-base = "../flow/results/asap7/seimas_fdc/eco"
+base = "../flow/results/asap7/seimas_fdc/eco2"
 
 # ============================================================================
 # Frozen pins and outline
