@@ -30,7 +30,7 @@ index 2e5089e..e54706f 100644
 +
 +# Pins and outline are those of revision base's signed database, beside
 +# this copy in the build folder
-+export PIN_SOURCE_ODB          ?= $(PROJECT_DIR)/../flow/results/asap7/seimas_fdc/eco2/6_final.odb
++export PIN_SOURCE_ODB          ?= $(PROJECT_DIR)/../flow/results/asap7/seimas_fdc/eco/6_final.odb
 +export FOOTPRINT_TCL            = $(FLOW_SCRIPTS)/pins_copy.tcl
  export POST_FLOORPLAN_TCL       = $(FLOW_SCRIPTS)/scan_swap.tcl
  export MACRO_PLACEMENT_TCL      = $(FLOW_SCRIPTS)/macro_place.tcl

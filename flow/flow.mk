@@ -180,6 +180,9 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish | $(RESULTS)/5_route.odb
 # left one hold miss of 0.11 ps at an SRAM write-data pin, which its hold
 # repair took as mended (3.02 ps) without a buffer on the path, while the
 # same repair in a new session on that result put one there (+27.2 ps).
+# Revision final takes its pins from the first pass's database
+# (PIN_SOURCE_ODB in its config.mk), since the second pass keeps every pin
+# and the outline; its sign-off freezes them against the second pass's.
 ECO_RESULTS  = $(WORK)/results/asap7/seimas_fdc/eco
 ECO_ORFS     = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco
 ECO2_RESULTS = $(WORK)/results/asap7/seimas_fdc/eco2
