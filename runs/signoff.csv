@@ -13,3 +13,17 @@ seimas_fdc,setup_slack_ns,0.021228
 seimas_fdc,synth_cells,41997
 seimas_fdc,timed_endpoints,30052
 seimas_fdc,wire_length_um,353167
+seimas_fdc_final,bench_block_cycles,4407
+seimas_fdc_final,cell_area_um2,7959.85
+seimas_fdc_final,core_area_um2,21924.7
+seimas_fdc_final,die_area_um2,23233.6
+seimas_fdc_final,excepted_endpoints,726
+seimas_fdc_final,exceptions,15
+seimas_fdc_final,hold_slack_ns,0.002965
+seimas_fdc_final,max_delays_ns,10.941
+seimas_fdc_final,period_ns,0.941
+seimas_fdc_final,power_mw,102.032
+seimas_fdc_final,setup_slack_ns,0.001984
+seimas_fdc_final,synth_cells,46932
+seimas_fdc_final,timed_endpoints,31412
+seimas_fdc_final,wire_length_um,400776
