@@ -22,9 +22,11 @@ supply pins VDD and VSS. Both revisions share the outline and the pin map, so
 the chip floorplan does not change when revision ``final`` replaces revision
 ``base``.
 
-Figures from a run name it. R15 is the signed layout of revision base
-(SIGNOFF PASS, README, section Status). R07 is an earlier routed layout of
-revision base, whose figures are given where R15 has not measured them.
+Figures from a run name it. R17 is the recording run of release 1.0, which
+signed off both revisions (SIGNOFF PASS, README, section Status); revision
+base's signed layout is R15's, and revision final's R16F's. R07 is an
+earlier routed layout of revision base, whose figures are given where R17
+has not measured them.
 
 Ports and budgets
 =================
@@ -88,25 +90,30 @@ insertion delay. The Liberty models give the insertion delay of each clock as
 the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its pin
 (section `Views`_).
 
-R15's insertion delay of each clock in mode ``func`` is given below, as the
+R17's insertion delay of each clock in mode ``func`` is given below, as the
 late rising arrival at the flip-flops, clock gates and SRAM clock pins with
-sign-off's parasitics (``runs/r15_base_signoff/clocks.txt``).
+sign-off's parasitics (``runs/r17_release/base/clocks.txt`` and
+``final/clocks.txt``). The two revisions differ, so the chip balances to
+the revision that it places.
 
-========= ======= ============== ============ ==============
-Clock     Corner  Earliest (ps)  Mean (ps)    Latest (ps)
-========= ======= ============== ============ ==============
-core_clk  SS      530.4          560.5        620.2
-core_clk  TT      395.0          417.0        459.0
-core_clk  FF      316.5          334.7        366.5
-fab_clk   SS      153.7          161.9        169.4
-fab_clk   TT      111.7          118.4        123.6
-fab_clk   FF      88.0           93.7         97.7
-========= ======= ============== ============ ==============
+Insertion delays are given as earliest, mean and latest arrival, in ps.
 
-In R15 the ``core_clk`` port registers stood within 23.7 ps of one another
-at SS (sign-off's port skew, limit 47 ps). The spread over all ``core_clk``
-sinks is 89.8 ps at SS, above the project's skew target of 47 ps
-(specification, section Clocks), which the README lists as a miss.
+========= ======= ======================= =======================
+Clock     Corner  Base                    Final
+========= ======= ======================= =======================
+core_clk  SS      530.4, 560.5, 620.2     561.2, 597.5, 732.1
+core_clk  TT      395.0, 417.0, 459.0     418.6, 443.2, 533.9
+core_clk  FF      316.5, 334.7, 366.5     335.7, 354.5, 419.7
+fab_clk   SS      153.7, 161.9, 169.4     175.4, 188.0, 196.6
+fab_clk   TT      111.7, 118.4, 123.6     126.7, 136.2, 142.4
+fab_clk   FF      88.0, 93.7, 97.7        98.9, 107.2, 112.4
+========= ======= ======================= =======================
+
+In R17 the ``core_clk`` port registers stood within 23.7 ps (base) and
+25.3 ps (final) of one another at SS (sign-off's port skew, limit 47 ps).
+The spread over all ``core_clk`` sinks is 89.8 ps (base) and 170.9 ps
+(final) at SS, above the project's skew target of 47 ps (specification,
+section Clocks), which the README lists as a miss.
 
 Resets
 ======
@@ -173,8 +180,8 @@ Signals use M1 to M7, and M8 and M9 carry power only. The supply pins VDD and
 VSS are the M9 straps of the slice's mesh, which run the full height of the
 core. The chip's flip-chip bumps feed them from above, with bumps every 50 um
 for each rail and the VSS array offset from the VDD array by 25 um in x and
-y. R07 drew 100.4 mW at TT in the workload, 80.9 mW of it in the macros (an
-estimate, from the specification's macro power).
+y. In R17 revision base drew 101.0 mW and revision final 102.0 mW at TT in
+the workload (estimates, from the specification's macro power).
 
 The core is not a multiple of the bump pitch, so the 32 slices see different
 alignments of the bump arrays. Sign-off judges the static IR drop of each
@@ -186,7 +193,8 @@ own alignment, which no slice sees for both rails at once (with the VSS array
 as below, the VDD array starts at 14.4 um, 48.1 um).
 
 The alignments in ``signoff/seimas_fdc_bumps.toml`` and the drop of revision
-base's signed layout (R16, the layout of R15) are given below. Offsets are
+base's signed layout (R16, the layout of R15) are given below; revision
+final's drop in R17 is 1.47% on VDD and 1.67% on VSS. Offsets are
 from the die's lower left corner to the first bump.
 
 ====== ================ ============== =============== ====================
@@ -199,8 +207,9 @@ VSS    39.4, 23.1       6 (2 x 3)      108             1.63%
 Among the alignments with six bumps, the worst for the west macros differs
 from the worst for the east macros (Seimas-FDC review, DR-19), so ``make
 ir-alignments`` runs the sign-off's IR check again with each rail's array at
-the lowest and at the highest x offset of that range. The drops of R16 are
-given below.
+the lowest and at the highest x offset of that range. The drops of R16
+(revision base) are given below; revision final's in R17
+were 1.40% and 1.60% at the low end and 1.73% and 1.76% at the high end.
 
 ============ ================= ================= ========== ==========
 Alignment    VDD offset (um)   VSS offset (um)   VDD drop   VSS drop
@@ -264,29 +273,32 @@ Their port budgets refer to the clock pin of the register nearest the mean
 arrival at every corner (``-reference_pin``). That register changes with
 every layout, so the SDCs go with the netlist and the SPEF of the same build.
 
-The check reads the views back and fails on any of the items below. R07's
-column gives the result on that run's routed database, whose views passed
-every item (``runs/r07_first_signoff_52/views_check.txt``, which also holds
-the check on damaged views).
+The check reads the views back and fails on any of the items below. The
+columns give the results on the signed databases of R17
+(``runs/r17_release/base/views_check.txt`` and ``final/views_check.txt``),
+whose views passed every item. The check on damaged views is in
+``runs/r07_first_signoff_52/views_check.txt``.
 
-================ ================================================================ ==========================================
-Item             Test                                                             R07
-================ ================================================================ ==========================================
-gds              a copy of the signed GDS                                         pass
-lef_outline      outline of the abstract 134.244 um x 173.070 um                  pass
-lef_pins         245 pins in the abstract, VDD and VSS among them                 245
-liberty          pins of each model the same as the abstract's                    245 at SS, TT and FF
-corners          every clock-to-output arc slower at SS than at TT than at FF     154 arcs
-netlist          links in OpenSTA with the kit's cells, ports the same as the     49,032 cells, 243 ports
-                 model's pins but VDD and VSS
-spef             every driver with a load has parasitics, read without warnings   49,666 nets, 478 drivers without parasitics
-                                                                                  and no load
-sdc              read on the netlist without warnings, both clocks defined,       pass in both modes at every corner
-                 ``scan_en`` and ``scan_mode`` at the mode's value
-================ ================================================================ ==========================================
+================ ============================================================ ======================== ========================
+Item             Test                                                         Base (R17)               Final (R17)
+================ ============================================================ ======================== ========================
+gds              a copy of the signed GDS                                     pass                     pass
+lef_outline      outline of the abstract 134.244 um x 173.070 um              pass                     pass
+lef_pins         245 pins in the abstract, VDD and VSS among them             245                      245
+liberty          pins of each model the same as the abstract's                245 at SS, TT and FF     245 at SS, TT and FF
+corners          every clock-to-output arc slower at SS than at TT than at FF 154 arcs                 154 arcs
+netlist          links in OpenSTA with the kit's cells, ports the same as     48,076 cells, 243 ports  53,260 cells, 243 ports
+                 the model's pins but VDD and VSS
+spef             every driver with a load has parasitics, read without        48,734 nets, 454         53,938 nets, 434
+                 warnings                                                     drivers without          drivers without
+                                                                              parasitics and no load   parasitics and no load
+sdc              read on the netlist without warnings, both clocks defined,   pass in both modes at    pass in both modes at
+                 ``scan_en`` and ``scan_mode`` at the mode's value            every corner             every corner
+================ ============================================================ ======================== ========================
 
-The 478 drivers without parasitics in R07 are the tree's 477 dummy clock
-loads and the unused input ``htrans[0]``.
+In R07 the 478 drivers without parasitics were the tree's 477 dummy clock
+loads and the unused input ``htrans[0]``; those of R17 have not been listed
+one by one. None of them has a load.
 
 Revisions
 =========
@@ -301,7 +313,9 @@ Item                           base                               final
 Function                       convolver                          convolver and carrier-offset rotator
 Offsets 0x020 and 0x024        reserved, ERROR response           ``ROT_STEP`` and ``ROT_CTRL``
 Outline, pins, budgets         as above                           the same
-Cells                          49,018 placed (R07)                about 4,000 more, in the east strip
+Cells (R17)                    41,997 synthesized, 48,062 placed  46,932 synthesized, 53,246 placed
+Starting utilization           52.1%                              57.9%
+Insertion delay, core_clk SS   560.5 ps mean                      597.5 ps mean
 Views                          built from base's signed database  built from final's, none shared with base
 ============================== ================================== ===================================================
 

@@ -24,9 +24,12 @@ figures are OpenRCX's before the ECO stage, but for R14, which stopped after
 global route (flow's own figures). R15 is R11's layout with the ECO stage's
 third round, the first SIGNOFF PASS (``runs/r15_base_signoff/record.rst``).
 Revision final's floorplan on R11's pins is in ``runs/final_pins/record.rst``,
-and R15F is its first sign-off (``runs/final_signoff/record.rst``).
-Timing is at
-SS for setup and FF for hold, in ps. Area is the placed standard-cell area. R01 and R04 are
+and R15F is its first sign-off (``runs/final_signoff/record.rst``). R16 and
+R16F run the ECO stage's later rounds and its second pass
+(``runs/r16_eco_second_pass/record.rst``; R16F's row is the sign-off of its
+first pass), and R17 is the recording run of release 1.0 for both revisions
+(``runs/r17_release/record.rst``). Timing is at SS for setup and FF for
+hold, in ps. Area is the placed standard-cell area. R01 and R04 are
 synthesis and placement studies of the RTL, the others runs of the flow on the
 committed RTL.
 
@@ -55,4 +58,8 @@ R13    base       finish      -33.1     -684.6    -19.9     0          0       \
 R14    base       global rt.  -300.5    -2,218    -81.6     0          \-      \-
 R15    base       sign-off    +21.2     0         +1.35     0          0       7,237
 R15F   final      sign-off    +0.5      0         -0.165    0          0       7,959
+R16    base       ECO         +21.2     0         +1.4      \-         0       \-
+R16F   final      sign-off    +4.6      0         -0.108    \-         0       7,959
+R17    base       sign-off    +21.2     0         +1.35     0          0       7,237
+R17    final      sign-off    +2.0      0         +2.97     0          0       7,960
 ====== ========== =========== ========= ========= ========= ========== ======= =============

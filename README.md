@@ -15,77 +15,97 @@ macros.
 
 ## Status
 
+**Release 1.0 is commit b9c1e09.** Both revisions give **SIGNOFF PASS** in the
+one outline from one `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`
+with an empty HOME in a clean clone of that commit (run R17,
+`runs/r17_release/record.rst`). The clone's `build/` held copies of the stage
+databases of R16 and R16F, whose stage inputs are those of the commit, so
+no flow stage ran again: the run signed off both revisions, ran the IR check
+at both ends of the bump range and the own checks on both, and compared
+their pins. Revision base's stages were rebuilt from a clean checkout at
+8 threads in R11 (commit c32d167, whose stage scripts 060b1ec restores);
+revision final's from its floorplan on in R15F, at 7 threads, with its
+synthesis from an earlier run of the same inputs. A run that rebuilds both
+revisions from an empty `build/` in one go (about 6 hours) has not been made.
+
 The RTL of revision base was frozen at commit 9c6ba84 and changed once since,
 for R07's setup report (specification, section RTL freeze). The outline is
-fixed at 52% starting utilization (52.1% with that change): core 129.924 x
-168.750 um (1.30:1), die 134.244 x 173.070 um (23,234 um2). The floorplan
-follows the data flow (specification, section Floorplan): the candidates
-are compared in `runs/r10_floorplan_candidates/record.rst`, and the review of
-the new plan is in `doc/design_review.rst`.
-
-Revision base gives **SIGNOFF PASS** (run R15, `runs/r15_base_signoff/record.rst`).
-Its flow stages are R11's: a clean checkout rebuilt them with an empty HOME
-at 8 threads (R11, commit c32d167, 90.8 minutes), and commit 060b1ec has the
-same stage inputs, so `make signoff-base` in that clone ran only the ECO
-stage, the sign-off and the own checks again. The ECO stage's third round met
-hold, and the recording run (`signoff run --record`) wrote
-`runs/signoff.csv` and ended SIGNOFF PASS with 27 checks passing. Of the own
-checks, bumps, scan shift, four-state reset and the floorplan check pass. The
-own clock report fails: the `core_clk` skew is 89.8 ps at SS against its
-target of 47 ps, and six tree pins are over 60 ps at SS (92.6 ps), three at
-TT and one at FF, though every flip-flop and SRAM clock pin is under 60 ps.
-Four trees were tried for both targets (R10, R11, R12, R13), each recorded
-in `runs/` with its figures and cause, and both misses stand in
-`signoff/pending` with the best figure. So revision base is signed off by
-the command, and two of the project's own clock targets are missed.
+fixed: core 129.924 x 168.750 um (1.30:1), die 134.244 x 173.070 um
+(23,234 um2). Revision base starts at 52% utilization (52.1% with that
+change) and revision final at 57.9% in the same outline (specification,
+section Floorplan: the cell area of the synthesized netlist over the core
+outside the macros). The floorplan follows the data flow: the candidates are
+compared in `runs/r10_floorplan_candidates/record.rst`, and the review of
+the plan is in `doc/design_review.rst`.
 
 Revision final adds a carrier-offset rotator after the cross-fade
 (specification, section Revision final). It is kept as patches in `eco/`,
 which `make final-copy` applies to a copy of the project in `build/final`, so
-that the files of revision base stay as they are. The patched copy passes the
-rotator's unit bench, and its sign-off of function (design, all 16 bench
-runs, coverage and mutants, three of them in the rotator) passes
-(`runs/final_signoff/function_checks.txt`). It synthesizes to 46,946 cells,
-57.9% starting utilization in the same outline. Its floorplan takes every pin
-and the outline from revision base's signed database
-(`flow/scripts/pins_copy.tcl`). Revision final was taken through its flow, ECO stage and sign-off in run
-R15F (`runs/final_signoff/record.rst`), with its pins and outline from R15's
-signed layout. It is **not signed off**: sign-off ended SIGNOFF FAIL with 27
-checks passing, the frozen pins, pin order and outline among them, because
-hold misses by 0.165 ps at one SRAM write-data pin at FF and its record row is
-missing; both stand in `signoff/pending`. `make pin-compare` finds all 245
-pins of the two signed databases equal. Its bumps, scan shift, four-state and
-floorplan checks pass, and its clock report fails (skew 115.7 ps at TT, tree
-pins up to 78.4 ps, and no report at SS). Release 1.0 has not been made,
-since revision final is open.
+that the files of revision base stay as they are. Its floorplan takes every
+pin and the outline from revision base's ECO database
+(`flow/scripts/pins_copy.tcl`), and its sign-off freezes pins, pin order and
+outline against base's signed database. `make pin-compare` finds all 245
+pins of the two signed databases equal (`runs/r17_release/pins_base_final.txt`).
 
-The targets and the measured results of revision base are given below.
+What is closed and what is open:
 
-| Target                                   | Limit                 | Measured                         | Run            |
-|------------------------------------------|-----------------------|----------------------------------|----------------|
-| Block period (`bench_block_cycles`)      | at most 4,608 cycles  | 4,407 cycles                     | R15            |
-| Cells, revision base                     | about 46,000          | 41,997 synthesized, 48,062 placed | R15           |
-| Setup at SS, func, routed                | met                   | +21.2 ps (+3.6 ps before the ECO stage) | R15     |
-| Hold at every corner, routed             | met                   | +1.35 ps (-3.8 ps before the ECO stage) | R15     |
-| Slew, capacitance, fanout                | Liberty and SDC limits | met                             | R15            |
-| Scan shift, every chain, final netlist   | pass                  | 8 chains, 6,894 flip-flops, pass | R15            |
-| Four-state reset simulation              | no unknown control output | 0 unknown values, 5 of 5 pass | R15           |
-| Port skew at the core port registers     | at most 47 ps         | 23.7 ps at SS                    | R15            |
-| Clock-pin slew at TT (sign-off)          | at most 60 ps         | met                              | R15            |
-| Skew of `core_clk` at SS, func           | at most 47 ps         | 89.8 ps (missed, pending)        | R15            |
-| Slew at every clock tree pin, all corners | at most 60 ps        | 92.6 ps at SS at 6 pins (missed, pending); sinks 38.4 ps | R15 |
-| Static IR drop per rail, worst bumps     | at most 3%            | 1.46% VDD, 1.63% VSS (estimate)  | R15            |
-| DRC, LVS, routing                        | clean                 | DRC and LVS clean, no router violation | R15      |
-| Die area                                 | at most 23,234 um2    | 23,234 um2                       | R15            |
-| Starting utilization                     | 52%                   | 52.1% (52.0% at freeze)          | R15 floorplan check |
-| Outline aspect ratio                     | at most 1.3:1         | core 129.924 x 168.750 um, 1.299:1 | R15 floorplan check |
-| Macro joints                             | at least 0.048 um     | 9 joints at 0.048 um             | R15 floorplan check |
-| SLVT share of cells                      | at most 32%           | 4.5% (2,167 of 48,062)           | R15 floorplan check |
-| Routing layers                           | signals M1 to M7      | M2 to M7 used, none above        | R15            |
-| Coverage, lines and branches             | at least 90%          | 99.8%, 99.7%                     | R15            |
-| Mutants caught, all and control          | 26 of 30, 14 of 20    | 30 of 30, 20 of 20               | R15            |
-| Power, workload                          | \-                    | 101.0 mW (estimate)              | R15            |
-| Output SNR, model, noise at -12 dBFS     | \-                    | 59.5 dB                          | model check    |
+- Closed in both revisions: every check of the sign-off command, the IR
+  check at both ends of the range of worst bump alignments, bumps, scan
+  shift, four-state reset, the floorplan check and the pin comparison.
+  The views of both revisions (GDS, abstract LEF, netlist, Liberty and SPEF
+  at SS, TT and FF, SDC of func and shift) build and read back in R17
+  (`make views`, `make views REVISION=final`).
+- Open in both revisions, in `signoff/pending`: the project's own clock
+  targets (`clock-report`). The `core_clk` skew is 89.8 ps at SS in base
+  and 170.9 ps in final against 47 ps, and tree pins behind clock gates
+  and at split-buffer inputs are above 60 ps (base 92.6 ps at 6 pins, final
+  108.4 ps at 10 pins at SS); every flip-flop and SRAM clock pin is under 60 ps.
+  Four trees were tried for base (R10 to R13), each recorded in `runs/` with
+  its figures and cause; final uses base's tree scripts unchanged. These misses are the project's own targets; the
+  sign-off's clock-pin slew and port skew pass in both revisions.
+- `signoff run --release` was run on both configurations in the same
+  clone after R17; its output is recorded in
+  `runs/r17_release/base/release.txt` and `final/release.txt`.
+
+The targets and the measured results of both revisions are given below,
+all from run R17 (the recording run of release 1.0) but for the model
+figures, which `make model-check` gives.
+
+| Target                                   | Limit                 | Base (R17)                        | Final (R17)                       |
+|------------------------------------------|-----------------------|-----------------------------------|-----------------------------------|
+| Sign-off                                 | SIGNOFF PASS          | PASS, 27 checks (28 with `--release`) | PASS, 28 checks               |
+| Block period (`bench_block_cycles`)      | at most 4,608 cycles  | 4,407 cycles                      | 4,407 cycles                      |
+| Cells                                    | about 46,000 (base)   | 41,997 synthesized, 48,062 placed | 46,932 synthesized, 53,246 placed |
+| Starting utilization                     | 52% (base), about 56% (final) | 52.1%                     | 57.9%                             |
+| Setup at SS, func, routed                | met                   | +21.2 ps (+3.6 ps before the ECO stage) | +2.0 ps (-33.8 ps before)   |
+| Hold at every corner, routed             | met                   | +1.35 ps (-3.8 ps before the ECO stage) | +2.97 ps (-72.1 ps before)  |
+| Slew, capacitance, fanout                | Liberty and SDC limits | met                              | met                               |
+| Scan shift, every chain, final netlist   | pass                  | 8 chains, 6,894 flip-flops, pass  | 8 chains, 7,231 flip-flops, pass  |
+| Four-state reset simulation              | no unknown control output | 5 of 5 pass                   | 5 of 5 pass                       |
+| Port skew at the core port registers     | at most 47 ps         | 23.7 ps at SS                     | 25.3 ps at SS                     |
+| Clock-pin slew at TT (sign-off)          | at most 60 ps         | 32.9 ps                           | 35.1 ps                           |
+| Skew of `core_clk` at SS, func           | at most 47 ps         | 89.8 ps (missed, pending)         | 170.9 ps (missed, pending)        |
+| Slew at every clock tree pin, all corners | at most 60 ps        | 92.6 ps at SS at 6 pins (missed, pending); sinks 38.4 ps | 108.4 ps at SS at 10 pins, `fab_clk` root 62.7 ps (missed, pending); sinks 49.3 ps |
+| Static IR drop per rail, sign-off's bumps | at most 3%           | 1.46% VDD, 1.63% VSS (estimate)   | 1.47% VDD, 1.67% VSS (estimate)   |
+| Static IR drop, ends of the bump range   | at most 3%            | 1.71% VDD, 1.73% VSS (high end)   | 1.73% VDD, 1.76% VSS (high end)   |
+| DRC, LVS, routing                        | clean                 | clean, no router violation        | clean, no router violation        |
+| Pins, pin order and outline              | those of base         | \-                                | equal (frozen check, 245 of 245 pins by `make pin-compare`) |
+| Die area                                 | at most 23,234 um2    | 23,234 um2                        | 23,234 um2                        |
+| Outline aspect ratio                     | at most 1.3:1         | core 129.924 x 168.750 um, 1.299:1 | the same                         |
+| Macro joints                             | at least 0.048 um     | 9 joints at 0.048 um              | 9 joints at 0.048 um              |
+| SLVT share of cells                      | at most 32%           | 4.5% (2,167 of 48,062)            | 3.4% (1,836 of 53,246)            |
+| Routing layers                           | signals M1 to M7      | M2 to M7 used, none above         | M2 to M7 used, none above         |
+| Coverage, lines and branches             | at least 90%          | 99.8%, 99.7%                      | 99.8%, 99.7%                      |
+| Mutants caught, all and control          | 26 of 30, 14 of 20    | 30 of 30, 20 of 20                | 30 of 30, 20 of 20                |
+| Power, workload                          | \-                    | 101.0 mW (estimate)               | 102.0 mW (estimate)               |
+| Cell area, wire length                   | \-                    | 7,237.1 um2, 353,167 um           | 7,959.8 um2, 400,776 um           |
+| Output SNR, model, noise at -12 dBFS     | \-                    | 59.5 dB                           | \-                                |
+| Rotator SNR and largest spur, model      | at least 65 dB, at most -68 dBc | \-                     | 65.17 dB, -68.32 dBc (33 steps)   |
+
+The "before the ECO stage" figures are the flow's own timing at the start of
+the ECO stage's first pass (OpenRCX extraction). `make signoff` of R17
+exited 1, because the own clock report failed in both revisions (the
+pending clock targets); every other step passed.
 
 Figures through the SRAM macros (timing, power, IR drop) rest on their
 typical-only Liberty and the specification's macro power, so they are
@@ -93,6 +113,21 @@ estimates.
 
 ## Known weaknesses
 
+- No run has rebuilt both revisions from an empty `build/` in one go. The
+  release run R17 signed off stage databases whose inputs equal the
+  commit's; revision final's synthesis dates from before R15F.
+- The IR drop is judged at the sign-off's alignment and at both ends of the
+  range of alignments with the fewest bumps (`make ir-alignments`); the
+  offsets between them have not been run, and the high end gives more drop
+  (1.76% at most in R17) than the sign-off's alignment.
+- In R16F the ECO stage's fourth round took a hold miss of 0.11 ps as
+  mended without putting a buffer on its path, for a reason inside that
+  session that was not found; the stage's second pass, in a new session,
+  mended it (`runs/r16_eco_second_pass/record.rst`).
+- Revision final's tree, built by base's scripts, is worse than base's:
+  `core_clk` skew 170.9 ps at SS and tree pins up to 108.4 ps. Its pin
+  source is revision base's first ECO pass, whose pins the signed second
+  pass keeps (the frozen check and `make pin-compare` read the signed one).
 - The skew target of `core_clk` (47 ps at SS) is missed by every tree tried.
   Placement balanced the trees to 38 ps to 46 ps, and routing spread them to
   89.8 ps (R11, R15) to 165.2 ps (R13). Holding the balanced tree FIRM (R12,
@@ -113,9 +148,6 @@ estimates.
 - The global-route stage's last legalization, after the hold repair, moved
   cells by 1,767 um in all in R11 and 3,612 um on R12's placement (R14),
   where it left setup 250 ps worse than its own repair had.
-- The bump alignment at which the IR drop is judged is one of a range with
-  the fewest bumps, and the other end of the range has not been run (review
-  finding DR-19).
 - One of the 30 mutants, an inverted condition in the shift update of the
   egress block queue, shows at the ports only after `scan_en` has been 1 at
   a `core_clk` edge. Only the RTL-only bench `seimas_fdc_scan_tb` catches
@@ -129,13 +161,7 @@ estimates.
 - In shift mode OpenSTA passes no rising edge through a clock gate whose
   test enable is held at 1, so `clock-report` leaves those sinks out of
   shift-mode latency and skew and counts them; sign-off times them.
-- Revision final is not signed off (hold -0.165 ps at one endpoint, no
-  record row), and its views have not been built.
-- `clock_report.tcl` stopped with STA-2204 at SS on revision final's signed
-  database and wrote no report; the cause has not been found.
-- Revision final's run R15F took its synthesis from an earlier run with the
-  same inputs and named R15's floorplan database as its pin source; a clean
-  `make signoff` has not run both revisions in one go.
+
 ## Tools
 
 The project needs the sign-off command `signoff` (the project's sign-off: only
@@ -163,8 +189,15 @@ sign-off on the ECO stage's result and the project's own checks. The ECO stage r
 setup and hold in rounds, each rerouting what it changed and timing the next
 fix with an OpenRCX extraction of the patched layout, and stops when setup and
 hold are met or a round gains nothing (its table is
-`build/flow/reports/asap7/seimas_fdc/eco/eco_rounds.txt`). The own checks
-are the bump list against the floorplan (`bumps-check`), insertion delay,
+`build/flow/reports/asap7/seimas_fdc/eco/eco_rounds.txt`), and then runs once
+more in a new session on its own result (variant `eco2`, whose table is in
+`reports/asap7/seimas_fdc/eco2`); the second pass's layout is what the
+sign-off signs. `SIGNOFF_FLAGS=--record` writes the figures of both
+revisions (`runs/signoff.csv`, and `build/final/runs/signoff.csv` for
+revision final). The own checks
+are the bump list against the floorplan (`bumps-check`), the sign-off's IR
+check at both ends of the range of worst bump alignments
+(`ir-alignments`), insertion delay,
 skew and clock-pin slew of each clock at SS, TT and FF in both modes
 (`clock-report`, which fails above 47 ps of `core_clk` skew at SS in func or
 above 60 ps of slew at any pin of a tree), scan shift through every chain, a
