@@ -92,7 +92,12 @@ Release bars
 ============
 
 ``signoff run --release`` was run on both configurations in the clone
-after the recording run (``base/release.txt``, ``final/release.txt``).
+after the recording run (``base/release.txt``, ``final/release.txt``). Both
+ended SIGNOFF PASS, revision base with 28 checks and revision final with 29;
+the record check, which the recording run wrote, then compared the figures
+with ``runs/signoff.csv`` and passed. The own clock targets in
+``signoff/pending`` are the project's rows, which the command does not
+judge.
 
 Files
 =====

@@ -63,9 +63,11 @@ What is closed and what is open:
   Four trees were tried for base (R10 to R13), each recorded in `runs/` with
   its figures and cause; final uses base's tree scripts unchanged. These misses are the project's own targets; the
   sign-off's clock-pin slew and port skew pass in both revisions.
-- `signoff run --release` was run on both configurations in the same
-  clone after R17; its output is recorded in
-  `runs/r17_release/base/release.txt` and `final/release.txt`.
+- `signoff run --release` on both configurations in the same clone after
+  R17 ended SIGNOFF PASS (28 checks for base, 29 for final;
+  `runs/r17_release/base/release.txt` and `final/release.txt`). The own
+  clock targets stay open in `signoff/pending`, as rows of the project's
+  own that the command does not judge.
 
 The targets and the measured results of both revisions are given below,
 all from run R17 (the recording run of release 1.0) but for the model
@@ -73,7 +75,7 @@ figures, which `make model-check` gives.
 
 | Target                                   | Limit                 | Base (R17)                        | Final (R17)                       |
 |------------------------------------------|-----------------------|-----------------------------------|-----------------------------------|
-| Sign-off                                 | SIGNOFF PASS          | PASS, 27 checks (28 with `--release`) | PASS, 28 checks               |
+| Sign-off                                 | SIGNOFF PASS          | PASS, 27 checks (28 with `--release`) | PASS, 28 checks (29 with `--release`) |
 | Block period (`bench_block_cycles`)      | at most 4,608 cycles  | 4,407 cycles                      | 4,407 cycles                      |
 | Cells                                    | about 46,000 (base)   | 41,997 synthesized, 48,062 placed | 46,932 synthesized, 53,246 placed |
 | Starting utilization                     | 52% (base), about 56% (final) | 52.1%                     | 57.9%                             |
