@@ -111,3 +111,16 @@ at the sign-off's alignment; at the low end the VDD drop lies at a split
 buffer at the north-east (131.2 um, 131.5 um). The limit is 3%. The
 offsets between the ends and the sign-off's alignment were not run, and
 the figures are estimates, from the specification's macro power.
+
+Clock report at SS on revision final
+====================================
+
+R15F's two clock-report sessions at SS stopped with STA-2204 in
+``clock_report.tcl``. The report names each pin above the slew limit with
+its net's driver, and at SS in revision final the first buffer input of
+``fab_clk`` (62.7 ps) lies on the root net, whose driver is the clock port,
+not a cell's output pin; the empty driver stopped the session. Commit
+f4c3e42 names the port as the driver there. Run again on R15F's signed
+database at SS in func, the session wrote its report: ``core_clk`` skew
+171.3 ps, ten tree pins above 60 ps (108.4 ps) and ``fab_clk``'s root pin
+at 62.7 ps. R17 gives the figures of the signed layout.
