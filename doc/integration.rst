@@ -150,7 +150,10 @@ Scan is full, in eight chains. Chains 0 to 6 run from ``scan_in[6:0]`` to
 ``scan_out[7]`` on ``fab_clk``. No chain crosses a clock. Every stage
 inverts, because the kit's scan flip-flop has only an inverted output, so the
 pattern generator must take the order and polarity of each chain from the
-final netlist.
+final netlist. In R17 the chains held 6,894 flip-flops in revision base and
+7,231 in revision final (965 and 1,009 shift cycles to load all the
+chain), and the project's scan shift simulation passed on both final
+netlists.
 
 The modes of the constraints are given below.
 
