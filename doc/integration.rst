@@ -151,8 +151,8 @@ Scan is full, in eight chains. Chains 0 to 6 run from ``scan_in[6:0]`` to
 inverts, because the kit's scan flip-flop has only an inverted output, so the
 pattern generator must take the order and polarity of each chain from the
 final netlist. In R17 the chains held 6,894 flip-flops in revision base and
-7,231 in revision final (965 and 1,009 shift cycles to load all the
-chain), and the project's scan shift simulation passed on both final
+7,231 in revision final (965 and 1,009 shift cycles to load the
+chains), and the project's scan shift simulation passed on both final
 netlists.
 
 The modes of the constraints are given below.
