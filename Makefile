@@ -132,12 +132,24 @@ four-state-check:
 # Sign-off
 # ============================================================================
 
-# Both revisions and the comparison of their pins (hours). Every step runs
-# even when one before it fails, and the target fails if any did.
+# Both revisions and the comparison of their pins (hours). Revision final
+# takes its pins from base's floorplan, so the two revisions are built side
+# by side from then on, base at 8 threads and final at 7, each with its log
+# in build/logs. Every step runs even when one before it fails, and the
+# target fails if any did.
+SIGNOFF_LOGS := $(BUILD)/logs
+
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-final || status=1; \
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(MAKE) --no-print-directory floorplan || status=1; \
+	echo "signoff: revisions base and final running, logs $(SIGNOFF_LOGS)/signoff-base.log and signoff-final.log"; \
+	$(MAKE) --no-print-directory signoff-base > $(SIGNOFF_LOGS)/signoff-base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-final > $(SIGNOFF_LOGS)/signoff-final.log 2>&1 & final=$$!; \
+	wait $$base || status=1; \
+	wait $$final || status=1; \
+	for revision in base final; do \
+	    grep -E '^(signoff-revision: exit|SIGNOFF (PASS|FAIL|OPEN) )' $(SIGNOFF_LOGS)/signoff-$$revision.log | sed "s/^/$$revision: /"; \
+	done; \
 	$(MAKE) --no-print-directory pin-compare || status=1; \
 	echo "signoff: exit $$status (revision base, revision final, pin comparison)"; \
 	exit $$status
@@ -171,6 +183,7 @@ signoff-revision: eco
 # Revision final in its copy, with the copy's own settings and sign-off
 # configuration
 signoff-final: final-copy
+	@test -f $(RESULTS)/2_floorplan.odb || { echo "signoff-final: no floorplan of revision base (make floorplan)"; exit 1; }
 	$(MAKE) --no-print-directory -C $(FINAL) signoff-revision
 
 # Every pin of revision final must equal revision base's

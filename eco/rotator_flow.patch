@@ -1,8 +1,8 @@
 diff --git a/Makefile b/Makefile
-index 269cfdb..e58ec55 100644
+index 6dcb94e..2cb9730 100644
 --- a/Makefile
 +++ b/Makefile
-@@ -6,7 +6,7 @@ PYTHON     ?= python3
+@@ -6,9 +6,12 @@ PYTHON     ?= python3
  NUM_CORES  ?= 4
  SIGNOFF_CORES ?= 4
  BUILD      := build
@@ -10,9 +10,14 @@ index 269cfdb..e58ec55 100644
 +SIGNOFF    := signoff/seimas_fdc_final.toml
  BENCHES    := signoff/seimas_fdc.toml
  
++# Revision final's layout is built at 7 threads, beside revision base's at 8
++FLOW_CORES := 7
++
  RTL        := $(sort $(wildcard rtl/*.sv))
+ MODELS     := $(sort $(wildcard tb/models/*.sv))
+ BENCH      := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))" 2>/dev/null)
 diff --git a/flow/config.mk b/flow/config.mk
-index 2e5089e..e54706f 100644
+index 2e5089e..e1426a9 100644
 --- a/flow/config.mk
 +++ b/flow/config.mk
 @@ -51,11 +51,16 @@ export ABC_CLOCK_PERIOD_IN_PS  = 941
@@ -28,9 +33,9 @@ index 2e5089e..e54706f 100644
  export PRE_FLOORPLAN_TCL        = $(FLOW_SCRIPTS)/floorplan.tcl
 -export FOOTPRINT_TCL            = $(FLOW_SCRIPTS)/pins.tcl
 +
-+# Pins and outline are those of revision base's signed database, beside
-+# this copy in the build folder
-+export PIN_SOURCE_ODB          ?= $(PROJECT_DIR)/../flow/results/asap7/seimas_fdc/eco/6_final.odb
++# Pins and outline are those of revision base, which its floorplan stage
++# places and no later stage moves, from its build folder beside this copy
++export PIN_SOURCE_ODB          ?= $(PROJECT_DIR)/../flow/results/asap7/seimas_fdc/base/2_floorplan.odb
 +export FOOTPRINT_TCL            = $(FLOW_SCRIPTS)/pins_copy.tcl
  export POST_FLOORPLAN_TCL       = $(FLOW_SCRIPTS)/scan_swap.tcl
  export MACRO_PLACEMENT_TCL      = $(FLOW_SCRIPTS)/macro_place.tcl

@@ -16,6 +16,10 @@ STAMPS  = $(WORK)/stamps
 # line. DFFHQx4 has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# The tree stage's split rounds and the repairs give a different layout at
+# another thread count, so the stages run at a fixed one
+FLOW_CORES  ?= 8
+
 # Pins and outline of another database (pins_copy.tcl) when PIN_SOURCE_ODB
 # is set, on make's command line or in config.mk. This file does not include
 # config.mk, so make reads the setting from it alone.
@@ -30,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
     PROJECT_DIR=$(PROJECT_DIR) \
     WORK_HOME=$(WORK) \
-    NUM_CORES=$(NUM_CORES) \
+    NUM_CORES=$(FLOW_CORES) \
     VERILOG_FILES="$(RTL)" $(PIN_SOURCE)
 
 .PHONY: synth floorplan place cts grt route finish eco bumps ci-place floorplan-check place-check FORCE
@@ -45,9 +49,10 @@ endif
 # A stamp holds the hash of a stage's inputs and is rewritten only when that
 # hash changes, so a stage reruns on new content and never on a new date.
 # Each stamp takes in the one before it.
-# Settings given on make's command line count as inputs, but for the thread
-# count, the names of databases that a check reads and the sign-off's
-# flags. The pin source counts by its listing, not by its name.
+# Settings given on make's command line count as inputs, but for the
+# thread count of the checks, the names of databases that a check reads and
+# the sign-off's flags. The flow's thread count counts, since the layout
+# depends on it. The pin source counts by its listing, not by its name.
 TOOLS     = $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
 SETTINGS  = $(filter-out NUM_CORES=% FLOORPLAN_CHECK_ODB=% PLACE_CHECK_ODB=% PIN_SOURCE_ODB=% SIGNOFF_FLAGS=%,$(MAKEOVERRIDES))
 
@@ -86,7 +91,7 @@ define write_stamp
 endef
 
 $(STAMPS)/synth: FORCE
-	$(call write_stamp,$(TOOLS) $(DONT_USE) $(SETTINGS),$(SYNTH_INPUTS))
+	$(call write_stamp,$(TOOLS) $(DONT_USE) $(SETTINGS) threads=$(FLOW_CORES),$(SYNTH_INPUTS))
 
 # The source's pins are listed on every run, since its date says nothing,
 # and the listing is replaced only when it changes
@@ -180,9 +185,9 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish | $(RESULTS)/5_route.odb
 # left one hold miss of 0.11 ps at an SRAM write-data pin, which its hold
 # repair took as mended (3.02 ps) without a buffer on the path, while the
 # same repair in a new session on that result put one there (+27.2 ps).
-# Revision final takes its pins from the first pass's database
-# (PIN_SOURCE_ODB in its config.mk), since the second pass keeps every pin
-# and the outline; its sign-off freezes them against the second pass's.
+# Revision final takes its pins and outline from revision base's floorplan
+# (PIN_SOURCE_ODB in its config.mk), since no later stage moves them; its
+# sign-off freezes them against the second pass's database.
 ECO_RESULTS  = $(WORK)/results/asap7/seimas_fdc/eco
 ECO_ORFS     = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco
 ECO2_RESULTS = $(WORK)/results/asap7/seimas_fdc/eco2

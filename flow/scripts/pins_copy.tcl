@@ -1,5 +1,5 @@
 # ============================================================================
-# pins_copy.tcl  Pins and outline taken from a signed database
+# pins_copy.tcl  Pins and outline taken from another database
 # ============================================================================
 
 if {![info exists ::env(PIN_SOURCE_ODB)] || $::env(PIN_SOURCE_ODB) eq ""} {
