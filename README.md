@@ -42,8 +42,8 @@ Revision final adds a carrier-offset rotator after the cross-fade
 (specification, section Revision final). It is kept as patches in `eco/`,
 which `make final-copy` applies to a copy of the project in `build/final`, so
 that the files of revision base stay as they are. Its floorplan takes every
-pin and the outline from revision base's ECO database
-(`flow/scripts/pins_copy.tcl`), and its sign-off freezes pins, pin order and
+pin and the outline from revision base's floorplan, which no later stage of
+base changes (`flow/scripts/pins_copy.tcl`), and its sign-off freezes pins, pin order and
 outline against base's signed database. `make pin-compare` finds all 245
 pins of the two signed databases equal (`runs/r17_release/pins_base_final.txt`).
 
@@ -141,7 +141,9 @@ estimates.
   92.6 ps at SS (the limit is 60 ps at every corner). Moving each subtree's
   root beside its gate (R12, R13) gave worse routed wires on those nets.
 - The tree stage's split rounds give different results at different thread
-  counts (R12 scratch runs), so a change of `NUM_CORES` changes the layout.
+  counts (R12 scratch runs), so the flow runs at a fixed count (`FLOW_CORES`
+  in `flow/flow.mk`, 8 for revision base and 7 for revision final, which
+  count in the stage stamps), and another count gives another layout.
 - The pins of revision base are R11's, and five scan pins stand one M4 track
   east of the freeze plan's (`runs/r11_base_signoff/pins_r07_r11.txt`).
 - The ECO stage's third round in R15 left out its slew repair (RSZ-0074, a
@@ -182,8 +184,9 @@ on the lock, the design description, the testbench, coverage and mutants, takes 
 through synthesis, floorplan and placement, runs `signoff run --early` on the
 placed database, and holds the placed design to the floorplan and scan
 targets (`checks/floorplan_check.tcl`, `checks/place_check.tcl`). `make help`
-lists the other targets. `make signoff` signs off both revisions, base first
-(`make signoff-base`), then final (`make signoff-final`), and then compares
+lists the other targets. `make signoff` builds the floorplan of revision
+base, then signs off both revisions side by side (`make signoff-base` and
+`make signoff-final`, with their logs in `build/logs`), and then compares
 the pins of the two signed databases (`make pin-compare`, which writes
 `build/own-checks/pins_final.txt`). For each revision it rebuilds the design
 to GDS, runs the ECO stage on the routed database, and runs the whole
@@ -211,8 +214,9 @@ hours and runs outside CI.
 
 Revision final is built in its copy, `build/final`, whose own Makefile and
 flow settings come from `eco/rotator_flow.patch`: the pins and outline of
-revision base's signed database (`PIN_SOURCE_ODB`, read by
-`flow/scripts/pins_copy.tcl`), a starting utilization of 57.9%, and the
+revision base's floorplan (`PIN_SOURCE_ODB`, read by
+`flow/scripts/pins_copy.tcl`), a starting utilization of 57.9%, 7 threads
+for the flow (`FLOW_CORES`), and the
 sign-off configuration `signoff/seimas_fdc_final.toml`, which adds the frozen
 pins, pin order and outline to the copy's configuration and is run from the
 copy's root. The copy's `build` is a link to `build/final-build`, so its
