@@ -22,11 +22,10 @@ supply pins VDD and VSS. Both revisions share the outline and the pin map, so
 the chip floorplan does not change when revision ``final`` replaces revision
 ``base``.
 
-Figures from a run name it. R17 is the recording run of release 1.0, which
-signed off both revisions (SIGNOFF PASS, README, section Status); revision
-base's signed layout is R15's, and revision final's R16F's. R07 is an
-earlier routed layout of revision base, whose figures are given where R17
-has not measured them.
+Figures from a run name it. R18 is the recording run of release 1.0, which
+rebuilt both revisions from an empty build folder and signed them off
+(SIGNOFF PASS, README, section Status). R07 is an earlier routed layout of
+revision base, whose figures are given where R18 has not measured them.
 
 Ports and budgets
 =================
@@ -90,9 +89,9 @@ insertion delay. The Liberty models give the insertion delay of each clock as
 the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its pin
 (section `Views`_).
 
-R17's insertion delay of each clock in mode ``func`` is given below, as the
+R18's insertion delay of each clock in mode ``func`` is given below, as the
 late rising arrival at the flip-flops, clock gates and SRAM clock pins with
-sign-off's parasitics (``runs/r17_release/base/clocks.txt`` and
+sign-off's parasitics (``runs/r18_release/base/clocks.txt`` and
 ``final/clocks.txt``). The two revisions differ, so the chip balances to
 the revision that it places.
 
@@ -101,19 +100,25 @@ Insertion delays are given as earliest, mean and latest arrival, in ps.
 ========= ======= ======================= =======================
 Clock     Corner  Base                    Final
 ========= ======= ======================= =======================
-core_clk  SS      530.4, 560.5, 620.2     561.2, 597.5, 732.1
-core_clk  TT      395.0, 417.0, 459.0     418.6, 443.2, 533.9
-core_clk  FF      316.5, 334.7, 366.5     335.7, 354.5, 419.7
-fab_clk   SS      153.7, 161.9, 169.4     175.4, 188.0, 196.6
-fab_clk   TT      111.7, 118.4, 123.6     126.7, 136.2, 142.4
-fab_clk   FF      88.0, 93.7, 97.7        98.9, 107.2, 112.4
+core_clk  SS      525.6, 555.6, 617.8     564.7, 602.5, 734.6
+core_clk  TT      390.2, 413.2, 456.5     420.5, 446.3, 534.1
+core_clk  FF      312.5, 331.5, 363.9     336.9, 356.8, 419.4
+fab_clk   SS      153.2, 161.0, 169.0     170.9, 189.1, 203.9
+fab_clk   TT      111.4, 117.8, 123.4     123.5, 137.9, 149.0
+fab_clk   FF      87.7, 93.2, 97.5        96.5, 109.4, 118.9
 ========= ======= ======================= =======================
 
-In R17 the ``core_clk`` port registers stood within 23.7 ps (base) and
-25.3 ps (final) of one another at SS (sign-off's port skew, limit 47 ps).
-The spread over all ``core_clk`` sinks is 89.8 ps (base) and 170.9 ps
+In R18 the ``core_clk`` port registers stood within 15.8 ps (base) and
+29.6 ps (final) of one another at SS (sign-off's port skew, limit 47 ps).
+The spread over all ``core_clk`` sinks is 92.2 ps (base) and 169.9 ps
 (final) at SS, above the project's skew target of 47 ps (specification,
 section Clocks), which the README lists as a miss.
+
+Hold inside the slice is met with little to spare (R18: 1.29 ps in base
+and 2.18 ps in final, after the 8 ps of hold uncertainty). A chip that
+times the slice flat, with the slice's netlist and SPEF inside its own, can
+read hold inside the slice a few ps worse than the slice's own sign-off,
+so such a run should be checked for hold inside the slice.
 
 Resets
 ======
@@ -150,7 +155,7 @@ Scan is full, in eight chains. Chains 0 to 6 run from ``scan_in[6:0]`` to
 ``scan_out[7]`` on ``fab_clk``. No chain crosses a clock. Every stage
 inverts, because the kit's scan flip-flop has only an inverted output, so the
 pattern generator must take the order and polarity of each chain from the
-final netlist. In R17 the chains held 6,894 flip-flops in revision base and
+final netlist. In R18 the chains held 6,894 flip-flops in revision base and
 7,231 in revision final (965 and 1,009 shift cycles to load the
 chains), and the project's scan shift simulation passed on both final
 netlists.
@@ -183,7 +188,7 @@ Signals use M1 to M7, and M8 and M9 carry power only. The supply pins VDD and
 VSS are the M9 straps of the slice's mesh, which run the full height of the
 core. The chip's flip-chip bumps feed them from above, with bumps every 50 um
 for each rail and the VSS array offset from the VDD array by 25 um in x and
-y. In R17 revision base drew 101.0 mW and revision final 102.0 mW at TT in
+y. In R18 revision base drew 100.9 mW and revision final 102.0 mW at TT in
 the workload (estimates, from the specification's macro power).
 
 The core is not a multiple of the bump pitch, so the 32 slices see different
@@ -196,30 +201,30 @@ own alignment, which no slice sees for both rails at once (with the VSS array
 as below, the VDD array starts at 14.4 um, 48.1 um).
 
 The alignments in ``signoff/seimas_fdc_bumps.toml`` and the drop of revision
-base's signed layout (R16, the layout of R15) are given below; revision
-final's drop in R17 is 1.47% on VDD and 1.67% on VSS. Offsets are
+base's signed layout (R18) are given below; revision final's drop in R18 is
+1.49% on VDD and 1.63% on VSS. Offsets are
 from the die's lower left corner to the first bump.
 
 ====== ================ ============== =============== ====================
-Rail   Offset (um)      Bumps          Source points   Static IR drop, R16
+Rail   Offset (um)      Bumps          Source points   Static IR drop, R18
 ====== ================ ============== =============== ====================
-VDD    36.2, 23.1       6 (2 x 3)      108             1.46%
-VSS    39.4, 23.1       6 (2 x 3)      108             1.63%
+VDD    36.2, 23.1       6 (2 x 3)      108             1.45%
+VSS    39.4, 23.1       6 (2 x 3)      108             1.64%
 ====== ================ ============== =============== ====================
 
 Among the alignments with six bumps, the worst for the west macros differs
 from the worst for the east macros (Seimas-FDC review, DR-19), so ``make
 ir-alignments`` runs the sign-off's IR check again with each rail's array at
-the lowest and at the highest x offset of that range. The drops of R16
-(revision base) are given below; revision final's in R17
-were 1.40% and 1.60% at the low end and 1.73% and 1.76% at the high end.
+the lowest and at the highest x offset of that range. The drops of R18
+(revision base) are given below; revision final's were 1.37% and 1.60% at
+the low end and 1.75% and 1.73% at the high end.
 
 ============ ================= ================= ========== ==========
 Alignment    VDD offset (um)   VSS offset (um)   VDD drop   VSS drop
 ============ ================= ================= ========== ==========
-sign-off     36.2, 23.1        39.4, 23.1        1.46%      1.63%
-low end      34.3, 23.1        34.3, 23.1        1.32%      1.62%
-high end     49.9, 23.1        49.9, 23.1        1.71%      1.73%
+sign-off     36.2, 23.1        39.4, 23.1        1.45%      1.64%
+low end      34.3, 23.1        34.3, 23.1        1.27%      1.61%
+high end     49.9, 23.1        49.9, 23.1        1.70%      1.73%
 ============ ================= ================= ========== ==========
 
 The limit is 3% on each rail. The drop rests on the specification's macro
@@ -277,22 +282,22 @@ arrival at every corner (``-reference_pin``). That register changes with
 every layout, so the SDCs go with the netlist and the SPEF of the same build.
 
 The check reads the views back and fails on any of the items below. The
-columns give the results on the signed databases of R17
-(``runs/r17_release/base/views_check.txt`` and ``final/views_check.txt``),
+columns give the results on the signed databases of R18
+(``runs/r18_release/base/views_check.txt`` and ``final/views_check.txt``),
 whose views passed every item. The check on damaged views is in
 ``runs/r07_first_signoff_52/views_check.txt``.
 
 ================ ============================================================ ======================== ========================
-Item             Test                                                         Base (R17)               Final (R17)
+Item             Test                                                         Base (R18)               Final (R18)
 ================ ============================================================ ======================== ========================
 gds              a copy of the signed GDS                                     pass                     pass
 lef_outline      outline of the abstract 134.244 um x 173.070 um              pass                     pass
 lef_pins         245 pins in the abstract, VDD and VSS among them             245                      245
 liberty          pins of each model the same as the abstract's                245 at SS, TT and FF     245 at SS, TT and FF
 corners          every clock-to-output arc slower at SS than at TT than at FF 154 arcs                 154 arcs
-netlist          links in OpenSTA with the kit's cells, ports the same as     48,076 cells, 243 ports  53,260 cells, 243 ports
+netlist          links in OpenSTA with the kit's cells, ports the same as     48,025 cells, 243 ports  53,410 cells, 243 ports
                  the model's pins but VDD and VSS
-spef             every driver with a load has parasitics, read without        48,734 nets, 454         53,938 nets, 434
+spef             every driver with a load has parasitics, read without        48,683 nets, 454         54,088 nets, 434
                  warnings                                                     drivers without          drivers without
                                                                               parasitics and no load   parasitics and no load
 sdc              read on the netlist without warnings, both clocks defined,   pass in both modes at    pass in both modes at
@@ -300,7 +305,7 @@ sdc              read on the netlist without warnings, both clocks defined,   pa
 ================ ============================================================ ======================== ========================
 
 In R07 the 478 drivers without parasitics were the tree's 477 dummy clock
-loads and the unused input ``htrans[0]``; those of R17 have not been listed
+loads and the unused input ``htrans[0]``; those of R18 have not been listed
 one by one. None of them has a load.
 
 Revisions
@@ -316,9 +321,9 @@ Item                           base                               final
 Function                       convolver                          convolver and carrier-offset rotator
 Offsets 0x020 and 0x024        reserved, ERROR response           ``ROT_STEP`` and ``ROT_CTRL``
 Outline, pins, budgets         as above                           the same
-Cells (R17)                    41,997 synthesized, 48,062 placed  46,932 synthesized, 53,246 placed
+Cells (R18)                    41,997 synthesized, 48,011 placed  46,932 synthesized, 53,396 placed
 Starting utilization           52.1%                              57.9%
-Insertion delay, core_clk SS   560.5 ps mean                      597.5 ps mean
+Insertion delay, core_clk SS   555.6 ps mean                      602.5 ps mean
 Views                          built from base's signed database  built from final's, none shared with base
 ============================== ================================== ===================================================
 

@@ -28,7 +28,10 @@ and R15F is its first sign-off (``runs/final_signoff/record.rst``). R16 and
 R16F run the ECO stage's later rounds and its second pass
 (``runs/r16_eco_second_pass/record.rst``; R16F's row is the sign-off of its
 first pass), and R17 is the recording run of release 1.0 for both revisions
-(``runs/r17_release/record.rst``). Timing is at SS for setup and FF for
+(``runs/r17_release/record.rst``). R18 rebuilds both revisions from an
+empty build folder and is the recording run of release 1.0
+(``runs/r18_release/record.rst``), and R19a to R19c are three changes of
+revision final's tree stage (``runs/r19_final_tree/record.rst``). Timing is at SS for setup and FF for
 hold, in ps. Area is the placed standard-cell area. R01 and R04 are
 synthesis and placement studies of the RTL, the others runs of the flow on the
 committed RTL.
@@ -62,4 +65,9 @@ R16    base       ECO         +21.2     0         +1.4      \-         0       \
 R16F   final      sign-off    +4.6      0         -0.108    \-         0       7,959
 R17    base       sign-off    +21.2     0         +1.35     0          0       7,237
 R17    final      sign-off    +2.0      0         +2.97     0          0       7,960
+R18    base       sign-off    +28.3     0         +1.29     0          0       7,231
+R18    final      sign-off    +7.1      0         +2.18     0          0       7,974
+R19a   final      global rt.  +0.9      0         -11.1     0          \-      \-
+R19b   final      finish      -56.5     -175.2    -108.8    0          0       \-
+R19c   final      global rt.  +0.1      0         -60.2     0          \-      \-
 ====== ========== =========== ========= ========= ========= ========== ======= =============

@@ -9,24 +9,25 @@ the first 64 samples of each block against the previous block's tail. The
 slice is implemented flat as `seimas_fdc` in ASAP7 at 1.0625 GHz with 14 SRAM
 macros.
 
-<img src="runs/r15_base_signoff/layout.png" width="300" alt="Routed layout of revision base">
+<img src="runs/r18_release/base/layout.png" width="300" alt="Routed layout of revision base">
 
-*Revision base routed (run R15): die 134.244 x 173.070 um, core 129.924 x 168.750 um. From west to east: input column, west strip, twiddle column and set A back to back, engine strip, set B and output column back to back, east strip.*
+*Revision base routed (run R18): die 134.244 x 173.070 um, core 129.924 x 168.750 um. From west to east: input column, west strip, twiddle column and set A back to back, engine strip, set B and output column back to back, east strip.*
 
 ## Status
 
-**Release 1.0 is commit b9c1e09.** Both revisions give **SIGNOFF PASS** in the
-one outline from one `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`
-with an empty HOME in a clean clone of that commit (run R17,
-`runs/r17_release/record.rst`). The clone's `build/` held copies of the stage
-databases of R16 and R16F, whose stage inputs are those of the commit, so
-no flow stage ran again: the run signed off both revisions, ran the IR check
-at both ends of the bump range and the own checks on both, and compared
-their pins. Revision base's stages were rebuilt from a clean checkout at
-8 threads in R11 (commit c32d167, whose stage scripts 060b1ec restores);
-revision final's from its floorplan on in R15F, at 7 threads, with its
-synthesis from an earlier run of the same inputs. A run that rebuilds both
-revisions from an empty `build/` in one go (about 6 hours) has not been made.
+**Release 1.0 is commit 84e91f4.** Both revisions give **SIGNOFF PASS** in
+the one outline from one `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`
+with an empty HOME in a clean clone of that commit, whose `build/` was an
+empty folder (run R18, `runs/r18_release/record.rst`). Every stage of both
+revisions ran, base at 8 threads and final at 7, side by side from base's
+floorplan on. The machine's OOM killer ended base's first detailed route,
+beside two scratch runs, and `make signoff` was started again in the same
+clone, where it resumed both revisions at their detailed route. The run
+signed off both revisions, ran the IR check at both ends of the bump range
+and the own checks on both, and compared their pins. The earlier recording
+run R17 (commit b9c1e09) signed off stage databases copied from earlier
+runs; R18's layouts are new ones, because the tree stage does not repeat
+exactly from the same placed database (`runs/r18_release/record.rst`).
 
 The RTL of revision base was frozen at commit 9c6ba84 and changed once since,
 for R07's setup report (specification, section RTL freeze). The outline is
@@ -53,59 +54,61 @@ What is closed and what is open:
   check at both ends of the range of worst bump alignments, bumps, scan
   shift, four-state reset, the floorplan check and the pin comparison.
   The views of both revisions (GDS, abstract LEF, netlist, Liberty and SPEF
-  at SS, TT and FF, SDC of func and shift) build and read back in R17
+  at SS, TT and FF, SDC of func and shift) build and read back in R18
   (`make views`, `make views REVISION=final`).
 - Open in both revisions, in `signoff/pending`: the project's own clock
-  targets (`clock-report`). The `core_clk` skew is 89.8 ps at SS in base
-  and 170.9 ps in final against 47 ps, and tree pins behind clock gates
-  and at split-buffer inputs are above 60 ps (base 92.6 ps at 6 pins, final
-  108.4 ps at 10 pins at SS); every flip-flop and SRAM clock pin is under 60 ps.
-  Four trees were tried for base (R10 to R13), each recorded in `runs/` with
-  its figures and cause; final uses base's tree scripts unchanged. These misses are the project's own targets; the
-  sign-off's clock-pin slew and port skew pass in both revisions.
+  targets (`clock-report`). The `core_clk` skew is 92.2 ps at SS in base
+  and 169.9 ps in final against 47 ps, and tree pins behind clock gates
+  and balancing buffers are above 60 ps (base 88.1 ps at 4 pins at SS,
+  final 131.7 ps at 9 pins at SS, 4 at TT and 3 at FF); every flip-flop and
+  SRAM clock pin is under 60 ps. Four trees were tried for base (R10 to
+  R13) and three changes of the tree stage for final (R19), each recorded
+  in `runs/` with its figures and cause. These misses are the project's own
+  targets; the sign-off's clock-pin slew and port skew pass in both
+  revisions.
 - `signoff run --release` on both configurations in the same clone after
-  R17 ended SIGNOFF PASS (28 checks for base, 29 for final;
-  `runs/r17_release/base/release.txt` and `final/release.txt`). The own
+  R18 ended SIGNOFF PASS (28 checks for base, 29 for final;
+  `runs/r18_release/base/release.txt` and `final/release.txt`). The own
   clock targets stay open in `signoff/pending`, as rows of the project's
   own that the command does not judge.
 
 The targets and the measured results of both revisions are given below,
-all from run R17 (the recording run of release 1.0) but for the model
+all from run R18 (the recording run of release 1.0) but for the model
 figures, which `make model-check` gives.
 
-| Target                                   | Limit                 | Base (R17)                        | Final (R17)                       |
+| Target                                   | Limit                 | Base (R18)                        | Final (R18)                       |
 |------------------------------------------|-----------------------|-----------------------------------|-----------------------------------|
 | Sign-off                                 | SIGNOFF PASS          | PASS, 27 checks (28 with `--release`) | PASS, 28 checks (29 with `--release`) |
 | Block period (`bench_block_cycles`)      | at most 4,608 cycles  | 4,407 cycles                      | 4,407 cycles                      |
-| Cells                                    | about 46,000 (base)   | 41,997 synthesized, 48,062 placed | 46,932 synthesized, 53,246 placed |
+| Cells                                    | about 46,000 (base)   | 41,997 synthesized, 48,011 placed | 46,932 synthesized, FINAL_PLACED placed |
 | Starting utilization                     | 52% (base), about 56% (final) | 52.1%                     | 57.9%                             |
-| Setup at SS, func, routed                | met                   | +21.2 ps (+3.6 ps before the ECO stage) | +2.0 ps (-33.8 ps before)   |
-| Hold at every corner, routed             | met                   | +1.35 ps (-3.8 ps before the ECO stage) | +2.97 ps (-72.1 ps before)  |
+| Setup at SS, func, routed                | met                   | +28.3 ps (+24.5 ps before the ECO stage) | +7.1 ps (-22.4 ps before)   |
+| Hold at every corner, routed             | met                   | +1.29 ps (-4.2 ps before the ECO stage) | +2.18 ps (-76.6 ps before)  |
 | Slew, capacitance, fanout                | Liberty and SDC limits | met                              | met                               |
-| Scan shift, every chain, final netlist   | pass                  | 8 chains, 6,894 flip-flops, pass  | 8 chains, 7,231 flip-flops, pass  |
-| Four-state reset simulation              | no unknown control output | 5 of 5 pass                   | 5 of 5 pass                       |
-| Port skew at the core port registers     | at most 47 ps         | 23.7 ps at SS                     | 25.3 ps at SS                     |
-| Clock-pin slew at TT (sign-off)          | at most 60 ps         | 32.9 ps                           | 35.1 ps                           |
-| Skew of `core_clk` at SS, func           | at most 47 ps         | 89.8 ps (missed, pending)         | 170.9 ps (missed, pending)        |
-| Slew at every clock tree pin, all corners | at most 60 ps        | 92.6 ps at SS at 6 pins (missed, pending); sinks 38.4 ps | 108.4 ps at SS at 10 pins, `fab_clk` root 62.7 ps (missed, pending); sinks 49.3 ps |
-| Static IR drop per rail, sign-off's bumps | at most 3%           | 1.46% VDD, 1.63% VSS (estimate)   | 1.47% VDD, 1.67% VSS (estimate)   |
-| Static IR drop, ends of the bump range   | at most 3%            | 1.71% VDD, 1.73% VSS (high end)   | 1.73% VDD, 1.76% VSS (high end)   |
+| Scan shift, every chain, final netlist   | pass                  | 8 chains, 6,894 flip-flops, pass  | 8 chains, 7,231 flip-flops, FINAL_SCAN  |
+| Four-state reset simulation              | no unknown control output | 5 of 5 pass                   | FINAL_FOUR                       |
+| Port skew at the core port registers     | at most 47 ps         | 15.8 ps at SS                     | 29.6 ps at SS                     |
+| Clock-pin slew at TT (sign-off)          | at most 60 ps         | 35.3 ps                           | 47.0 ps                           |
+| Skew of `core_clk` at SS, func           | at most 47 ps         | 92.2 ps (missed, pending)         | 169.9 ps (missed, pending)        |
+| Slew at every clock tree pin, all corners | at most 60 ps        | 88.1 ps at SS at 4 pins (missed, pending); sinks 42.8 ps | 131.7 ps at SS at 9 pins, `fab_clk` root 65.0 ps (missed, pending); sinks 52.1 ps |
+| Static IR drop per rail, sign-off's bumps | at most 3%           | 1.45% VDD, 1.64% VSS (estimate)   | 1.49% VDD, 1.63% VSS (estimate)   |
+| Static IR drop, ends of the bump range   | at most 3%            | 1.70% VDD, 1.73% VSS (high end)   | 1.75% VDD, 1.73% VSS (high end)   |
 | DRC, LVS, routing                        | clean                 | clean, no router violation        | clean, no router violation        |
 | Pins, pin order and outline              | those of base         | \-                                | equal (frozen check, 245 of 245 pins by `make pin-compare`) |
 | Die area                                 | at most 23,234 um2    | 23,234 um2                        | 23,234 um2                        |
 | Outline aspect ratio                     | at most 1.3:1         | core 129.924 x 168.750 um, 1.299:1 | the same                         |
 | Macro joints                             | at least 0.048 um     | 9 joints at 0.048 um              | 9 joints at 0.048 um              |
-| SLVT share of cells                      | at most 32%           | 4.5% (2,167 of 48,062)            | 3.4% (1,836 of 53,246)            |
+| SLVT share of cells                      | at most 32%           | 4.5% (2,163 of 48,011)            | FINAL_SLVT            |
 | Routing layers                           | signals M1 to M7      | M2 to M7 used, none above         | M2 to M7 used, none above         |
 | Coverage, lines and branches             | at least 90%          | 99.8%, 99.7%                      | 99.8%, 99.7%                      |
 | Mutants caught, all and control          | 26 of 30, 14 of 20    | 30 of 30, 20 of 20                | 30 of 30, 20 of 20                |
-| Power, workload                          | \-                    | 101.0 mW (estimate)               | 102.0 mW (estimate)               |
-| Cell area, wire length                   | \-                    | 7,237.1 um2, 353,167 um           | 7,959.8 um2, 400,776 um           |
+| Power, workload                          | \-                    | 100.9 mW (estimate)               | 102.0 mW (estimate)               |
+| Cell area, wire length                   | \-                    | 7,230.5 um2, 352,714 um           | 7,974.3 um2, 403,400 um           |
 | Output SNR, model, noise at -12 dBFS     | \-                    | 59.5 dB                           | \-                                |
 | Rotator SNR and largest spur, model      | at least 65 dB, at most -68 dBc | \-                     | 65.17 dB, -68.32 dBc (33 steps)   |
 
 The "before the ECO stage" figures are the flow's own timing at the start of
-the ECO stage's first pass (OpenRCX extraction). `make signoff` of R17
+the ECO stage's first pass (OpenRCX extraction). `make signoff` of R18
 exited 1, because the own clock report failed in both revisions (the
 pending clock targets); every other step passed.
 
@@ -115,21 +118,33 @@ estimates.
 
 ## Known weaknesses
 
-- No run has rebuilt both revisions from an empty `build/` in one go. The
-  release run R17 signed off stage databases whose inputs equal the
-  commit's; revision final's synthesis dates from before R15F.
+- The tree stage does not repeat exactly. From R11's placed database, with
+  the same scripts and thread count, R18's third split round found 2 nets
+  over the threshold where R11's found 4, and the layouts differ from
+  there on. Revision final's tree stage wrote the same log as R17's and a
+  different database. A rebuild of a commit therefore gives a new layout,
+  which must be signed off again.
+- R18 ran twice in its clone: the OOM killer ended base's first detailed
+  route beside two scratch runs, and the second `make signoff` resumed
+  from the saved stages. Two detailed routes of this design at once take
+  about 35 GB of the machine's 47 GB, and the ECO stage holds 20 GB.
 - The IR drop is judged at the sign-off's alignment and at both ends of the
   range of alignments with the fewest bumps (`make ir-alignments`); the
   offsets between them have not been run, and the high end gives more drop
-  (1.76% at most in R17) than the sign-off's alignment.
+  (1.75% at most in R18) than the sign-off's alignment.
 - In R16F the ECO stage's fourth round took a hold miss of 0.11 ps as
   mended without putting a buffer on its path, for a reason inside that
   session that was not found; the stage's second pass, in a new session,
   mended it (`runs/r16_eco_second_pass/record.rst`).
-- Revision final's tree, built by base's scripts, is worse than base's:
-  `core_clk` skew 170.9 ps at SS and tree pins up to 108.4 ps. Its pin
-  source is revision base's first ECO pass, whose pins the signed second
-  pass keeps (the frozen check and `make pin-compare` read the signed one).
+- Revision final's tree, built by base's scripts, is worse than base's
+  (R18: `core_clk` skew 169.9 ps at SS, tree pins up to 131.7 ps; R17
+  170.9 ps). In R17 its 19 latest flip-flops sat behind a balancing buffer
+  that the tree stage's last legalization moved 28 um from its subtree in
+  the full north of the west strip, and the other sinks spread over
+  78.6 ps. Three changes of the tree stage (sizing on legal places,
+  legalizing the tree before the repairs, sizing on global-route
+  parasitics) did not improve it; the one routed (R19b) came out worse
+  (211.2 ps), see `runs/r19_final_tree/record.rst`.
 - The skew target of `core_clk` (47 ps at SS) is missed by every tree tried.
   Placement balanced the trees to 38 ps to 46 ps, and routing spread them to
   89.8 ps (R11, R15) to 165.2 ps (R13). Holding the balanced tree FIRM (R12,
