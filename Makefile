@@ -26,7 +26,7 @@ help:
 	@echo "make bench           build the testbench and the RTL-only bench with Verilator and run every run"
 	@echo "make cases           regenerate tests/cases from the reference model"
 	@echo "make synth | floorplan | place    flow stages (build/flow)"
-	@echo "make signoff         both revisions: signoff-base, signoff-final and pin-compare (hours)"
+	@echo "make signoff         both revisions side by side after base's floorplan, then pin-compare (hours)"
 	@echo "make signoff-base    revision base: full rebuild, ECO stage, sign-off and own checks"
 	@echo "make signoff-final   revision final: final-copy, then the same in build/final"
 	@echo "make pin-compare     pins of the two signed databases, one by one"
