@@ -44,9 +44,10 @@ Revision final adds a carrier-offset rotator after the cross-fade
 which `make final-copy` applies to a copy of the project in `build/final`, so
 that the files of revision base stay as they are. Its floorplan takes every
 pin and the outline from revision base's floorplan, which no later stage of
-base changes (`flow/scripts/pins_copy.tcl`), and its sign-off freezes pins, pin order and
-outline against base's signed database. `make pin-compare` finds all 245
-pins of the two signed databases equal (`runs/r17_release/pins_base_final.txt`).
+base changes (`flow/scripts/pins_copy.tcl`), and its sign-off freezes pins,
+pin order and outline against base's signed database. `make pin-compare`
+finds all 245 pins of the two signed databases equal
+(`runs/r18_release/pins_base_final.txt`).
 
 What is closed and what is open:
 
