@@ -267,12 +267,15 @@ set ::split_count 0
 
 # The clock ports are driven by a BUFx4 (the SDC's driving cell) over the
 # wire from the north edge to the tree's root buffer, which gave 80 ps at the
-# root's input at SS. A buffer beside the port takes that wire over.
+# root's input at SS. A buffer beside the port takes that wire over. It was
+# put in only where the placement estimate was over the threshold, and R18's
+# final, without one on fab_clk, read 65.0 ps at the root's input when routed
+# (155 um of wire), so every clock port has one.
 estimate_parasitics -placement
 foreach port {core_clk fab_clk} {
     set net [$block findNet $port]
-    if {$net eq "NULL" || [split_slowest $net] <= $::split_threshold} {
-        continue
+    if {$net eq "NULL"} {
+        error "cts_balance.tcl: no net $port"
     }
     set bterm [$block findBTerm $port]
     set box [$bterm getBBox]
@@ -321,6 +324,17 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     foreach net $over {
         split_net $net
+    }
+}
+
+# Nets that the split leaves over the slew threshold (a single load, such as
+# a clock gate driving its subtree's root, or a weak driver) get stronger
+# drivers before the balancing, so that it balances the delays they give
+source [file join [file dirname [info script]] tree_slew.tcl]
+for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    if {[tree_slew_round "tree, round $round"] == 0} {
+        break
     }
 }
 

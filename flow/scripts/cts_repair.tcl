@@ -204,6 +204,18 @@ set_dont_use $delay_cells
 repair_design_helper
 
 detailed_placement
+
+# Legalization moves tree cells from where they were sized and balanced: in
+# R18's final a balancing buffer stood 28 um from its load after it. Tree
+# drivers are sized again on the legal places (tree_slew.tcl, sourced by the
+# balancing), and legalized once more after each round that resized one.
+for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    if {[tree_slew_round "legal places, round $round"] == 0} {
+        break
+    }
+    detailed_placement
+}
 check_placement -verbose
 global_connect
 
