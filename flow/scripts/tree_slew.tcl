@@ -144,7 +144,8 @@ proc tree_slew_round {label} {
             puts [format "tree_slew (%s): %s at %.1f ps, %s has no stronger size" $label [$net getName] $slowest $master]
             continue
         }
-        replace_cell [get_cells [$inst getName]] [get_lib_cells */$next]
+        # One lib cell of that name, of any corner loaded
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$next] 0]
         puts [format "tree_slew (%s): %s %s to %s, %.1f ps at its slowest load" $label [$inst getName] $master $next $slowest]
         incr resized
     }
