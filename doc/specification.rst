@@ -681,8 +681,20 @@ clock gate's registers a clustered tree of their own. Each SRAM clock pin then
 hangs on the net that clocks its write-data gate, through a BUFx12 beside the
 pin (the clock pin takes 25 fF, and smaller buffers give 65 ps to 145 ps of
 slew there at SS). Every tree net whose slowest load sees more than 45 ps at SS is split in
-two halves with a buffer each, and each clock port gets a buffer beside its
-pin. Last, delay is added at the highest tree cell whose whole subtree is
+two halves with a buffer each, at the centre of the half's loads, or halfway
+between the driver and that centre where it is more than 30 um from the
+driver, so that the driver's wire is cut too; a net of one load farther than
+30 um gets one such buffer. Each clock port gets a buffer beside its
+pin. A tree net that is still over its slew threshold, such as a clock gate
+driving the root of its subtree, gives its driver the next drive strength of
+its kind (ICGx1 to ICGx5, BUFx2 to BUFx24; ``flow/scripts/tree_slew.tcl``):
+30 ps at SS for drivers weaker than the tree's BUFx12, whose nets the router
+detours most in the full north of the west strip, and 45 ps for the rest.
+The same sizing runs again on the legal places at the end of the tree stage,
+and once more on the global-route parasitics at the end of the global-route
+stage, where only drivers weaker than the tree's buffer take one step, so
+that the tree, not the ECO stage, keeps the routed layout under the limit of
+60 ps. Last, delay is added at the highest tree cell whose whole subtree is
 early, until every register arrives within a step (about 30 ps at SS) of the
 latest one and every SRAM 10 ps ahead of it. Each round counts its buffers to
 the nearest step, so an SRAM lands within half a step of its target and inside

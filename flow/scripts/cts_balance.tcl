@@ -237,14 +237,54 @@ proc split_slowest {net} {
     return $slowest
 }
 
+# A part's buffer stands at the centre of its loads, or, where that is more
+# than split_reach from the driver, halfway between the two, so that the
+# driver's wire is cut too. In the tree of 8acb044, buffers at the centres of
+# far halves left a driver of the sequencer's configuration clock with
+# 130 um of wire to two loads 40 um north and 89 um south, at 58.0 ps on
+# global-route parasitics with the strongest buffer. A net of one load over
+# the threshold gets one buffer, by the same rule.
+set ::split_reach [ord::microns_to_dbu 30.0]
+
+proc split_driver_centre {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set box [$iterm getBBox]
+            return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    return ""
+}
+
+# Nets of several loads, and nets of one load farther than split_reach
+proc split_worth {net} {
+    set loads [split_loads $net]
+    if {[llength $loads] != 1} {
+        return [expr {[llength $loads] >= 2}]
+    }
+    set driver [split_driver_centre $net]
+    if {$driver eq ""} {
+        return 0
+    }
+    lassign [lindex $loads 0] iterm x y
+    lassign $driver driver_x driver_y
+    return [expr {abs($x - $driver_x) + abs($y - $driver_y) > $::split_reach}]
+}
+
 proc split_net {net} {
     set loads [split_loads $net]
-    set xs [lmap load $loads {lindex $load 1}]
-    set ys [lmap load $loads {lindex $load 2}]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set loads [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
-    set half [expr {[llength $loads] / 2}]
-    foreach part [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+    set driver [split_driver_centre $net]
+    if {[llength $loads] == 1} {
+        set parts [list $loads]
+    } else {
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set loads [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
+        set half [expr {[llength $loads] / 2}]
+        set parts [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+    }
+    foreach part $parts {
         set pins {}
         set sum_x 0
         set sum_y 0
@@ -254,9 +294,18 @@ proc split_net {net} {
             incr sum_x $x
             incr sum_y $y
         }
+        set x [expr {$sum_x / [llength $part]}]
+        set y [expr {$sum_y / [llength $part]}]
+        if {$driver ne ""} {
+            lassign $driver driver_x driver_y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $::split_reach} {
+                set x [expr {($x + $driver_x) / 2}]
+                set y [expr {($y + $driver_y) / 2}]
+            }
+        }
         set name "clksplit_$::split_count"
         insert_buffer -buffer_cell $::split_buffer -net [get_nets [$net getName]] -load_pins $pins \
-            -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $part]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $part]}]]] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name $name -net_name ${name}_net
         incr ::split_count
     }
@@ -292,7 +341,7 @@ foreach port {core_clk fab_clk} {
     puts [format "CTS split: %s buffered beside its pin at (%.1f, %.1f)" $port $x $y]
 }
 
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -placement
     set over {}
     foreach port {core_clk fab_clk} {
@@ -313,7 +362,7 @@ for {set round 1} {$round <= 3} {incr round} {
             }
         }
         foreach net [lsort -unique $nets] {
-            if {[llength [split_loads $net]] >= 2 && [split_slowest $net] > $::split_threshold} {
+            if {[split_worth $net] && [split_slowest $net] > $::split_threshold} {
                 lappend over $net
             }
         }

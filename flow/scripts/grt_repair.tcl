@@ -42,21 +42,18 @@ global_route -end_incremental \
 estimate_parasitics -global_routing
 
 # Tree drivers on the global-route parasitics (tree_slew.tcl), after the
-# repairs that move cells, each round legalized and routed incrementally.
-# Run ahead of the stage's slew repair, a sizing step of this kind stopped
-# the stage with EST-0104 (R19c), so it runs last.
+# repairs that move cells: one round, in which drivers weaker than the tree's
+# buffer take one step, then legalization and an incremental route. Run ahead
+# of the stage's slew repair, a sizing step of this kind stopped the stage
+# with EST-0104 (R19c), so it runs last.
 source [file join [file dirname [info script]] tree_slew.tcl]
-for {set round 1} {$round <= 3} {incr round} {
-    global_route -start_incremental
-    set resized [tree_slew_round "global route, round $round"]
-    detailed_placement
-    global_route -end_incremental \
-        -congestion_report_file $::env(REPORTS_DIR)/congestion_post_tree_slew.rpt
-    estimate_parasitics -global_routing
-    if {$resized == 0} {
-        break
-    }
-}
+global_route -start_incremental
+tree_slew_round "global route" 1
+detailed_placement
+global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_tree_slew.rpt
+estimate_parasitics -global_routing
+tree_slew_round "global route, after the round" 1 1
 
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max

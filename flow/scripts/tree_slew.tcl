@@ -23,7 +23,11 @@
 # Sourced by cts_balance.tcl before the balancing, by cts_repair.tcl after the
 # tree stage's last legalization, and by grt_repair.tcl on global-route
 # parasitics. The caller estimates parasitics before each round and legalizes
-# after it.
+# after it. At global route only the weak drivers take one step: in revision
+# final of f49bb69, three rounds there that took tree buffers to BUFx16f and
+# BUFx24 in the full west strip made other tree nets slower after each
+# legalization and incremental route (a leaf from 63.9 ps to 94.0 ps, a
+# balancing buffer from 66.3 ps to 116.3 ps).
 
 set ::tree_slew_kinds {
     {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
@@ -112,8 +116,10 @@ proc tree_slew_slowest {net} {
 }
 
 # One round on the parasitics as they stand: returns the number of drivers
-# given a stronger size
-proc tree_slew_round {label} {
+# given a stronger size. With weak_only, only drivers weaker than the tree's
+# buffer are resized, and not past it. With report_only, nothing is resized
+# and the nets over their threshold are listed.
+proc tree_slew_round {label {weak_only 0} {report_only 0}} {
     set resized 0
     set over 0
     set worst 0.0
@@ -140,6 +146,14 @@ proc tree_slew_round {label} {
         }
         incr over
         set next [tree_slew_next $master]
+        if {$report_only} {
+            puts [format "tree_slew (%s): %s at %.1f ps, driver %s" $label [$net getName] $slowest $master]
+            continue
+        }
+        if {$weak_only && [tree_slew_threshold $master] == $::tree_slew_strong} {
+            puts [format "tree_slew (%s): %s at %.1f ps, %s left as it is" $label [$net getName] $slowest $master]
+            continue
+        }
         if {$next eq ""} {
             puts [format "tree_slew (%s): %s at %.1f ps, %s has no stronger size" $label [$net getName] $slowest $master]
             continue
