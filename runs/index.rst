@@ -27,11 +27,14 @@ Revision final's floorplan on R11's pins is in ``runs/final_pins/record.rst``,
 and R15F is its first sign-off (``runs/final_signoff/record.rst``). R16 and
 R16F run the ECO stage's later rounds and its second pass
 (``runs/r16_eco_second_pass/record.rst``; R16F's row is the sign-off of its
-first pass), and R17 is the recording run of release 1.0 for both revisions
+first pass), and R17 was the first recording run of release 1.0 for both revisions
 (``runs/r17_release/record.rst``). R18 rebuilds both revisions from an
-empty build folder and is the recording run of release 1.0
-(``runs/r18_release/record.rst``), and R19a to R19c are three changes of
-revision final's tree stage (``runs/r19_final_tree/record.rst``). Timing is at SS for setup and FF for
+empty build folder (``runs/r18_release/record.rst``), and R19a to R19c are three changes of
+revision final's tree stage (``runs/r19_final_tree/record.rst``). R20
+rebuilds both revisions from an empty build folder with the tree's drivers
+sized against the slew limit and is the recording run of release 1.0
+(``runs/r20_release/record.rst``, ``runs/r20_tree_slew/record.rst``); R18
+was its recording run before. Timing is at SS for setup and FF for
 hold, in ps. Area is the placed standard-cell area. R01 and R04 are
 synthesis and placement studies of the RTL, the others runs of the flow on the
 committed RTL.
@@ -70,4 +73,6 @@ R18    final      sign-off    +7.1      0         +2.18     0          0       7
 R19a   final      global rt.  +0.9      0         -11.1     0          \-      \-
 R19b   final      finish      -56.5     -175.2    -108.8    0          0       \-
 R19c   final      global rt.  +0.1      0         -60.2     0          \-      \-
+R20    base       sign-off    +32.0     0         +2.46     0          0       7,242
+R20    final      sign-off    +7.1      0         +0.88     0          0       7,939
 ====== ========== =========== ========= ========= ========= ========== ======= =============

@@ -9,25 +9,24 @@ the first 64 samples of each block against the previous block's tail. The
 slice is implemented flat as `seimas_fdc` in ASAP7 at 1.0625 GHz with 14 SRAM
 macros.
 
-<img src="runs/r18_release/base/layout.png" width="300" alt="Routed layout of revision base">
+<img src="runs/r20_release/base/layout.png" width="300" alt="Routed layout of revision base">
 
-*Revision base routed (run R18): die 134.244 x 173.070 um, core 129.924 x 168.750 um. From west to east: input column, west strip, twiddle column and set A back to back, engine strip, set B and output column back to back, east strip.*
+*Revision base routed (run R20): die 134.244 x 173.070 um, core 129.924 x 168.750 um. From west to east: input column, west strip, twiddle column and set A back to back, engine strip, set B and output column back to back, east strip.*
 
 ## Status
 
-**Release 1.0 is commit 84e91f4.** Both revisions give **SIGNOFF PASS** in
+**Release 1.0 is commit f36cd72.** Both revisions give **SIGNOFF PASS** in
 the one outline from one `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`
 with an empty HOME in a clean clone of that commit, whose `build/` was an
-empty folder (run R18, `runs/r18_release/record.rst`). Every stage of both
-revisions ran, base at 8 threads and final at 7, side by side from base's
-floorplan on. The machine's OOM killer ended base's first detailed route,
-beside two scratch runs, and `make signoff` was started again in the same
-clone, where it resumed both revisions at their detailed route. The run
-signed off both revisions, ran the IR check at both ends of the bump range
-and the own checks on both, and compared their pins. The earlier recording
-run R17 (commit b9c1e09) signed off stage databases copied from earlier
-runs; R18's layouts are new ones, because the tree stage does not repeat
-exactly from the same placed database (`runs/r18_release/record.rst`).
+empty folder (run R20, `runs/r20_release/record.rst`). Every stage of both
+revisions ran once, base at 8 threads and final at 7, side by side from
+base's floorplan on, in 2 hours 53 minutes. The run signed off both
+revisions, ran the IR check at both ends of the bump range and the own
+checks on both, and compared their pins. The earlier recording runs R17
+(commit b9c1e09) and R18 (commit 84e91f4) signed off the same RTL with the
+tree stage before its drivers were sized against the slew limit
+(`runs/r20_tree_slew/record.rst`); the tree stage does not repeat exactly
+from the same placed database, so each rebuild gives a new layout.
 
 The RTL of revision base was frozen at commit 9c6ba84 and changed once since,
 for R07's setup report (specification, section RTL freeze). The outline is
@@ -47,7 +46,7 @@ pin and the outline from revision base's floorplan, which no later stage of
 base changes (`flow/scripts/pins_copy.tcl`), and its sign-off freezes pins,
 pin order and outline against base's signed database. `make pin-compare`
 finds all 245 pins of the two signed databases equal
-(`runs/r18_release/pins_base_final.txt`).
+(`runs/r20_release/pins_base_final.txt`).
 
 What is closed and what is open:
 
@@ -55,63 +54,68 @@ What is closed and what is open:
   check at both ends of the range of worst bump alignments, bumps, scan
   shift, four-state reset, the floorplan check and the pin comparison.
   The views of both revisions (GDS, abstract LEF, netlist, Liberty and SPEF
-  at SS, TT and FF, SDC of func and shift) build and read back in R18
+  at SS, TT and FF, SDC of func and shift) build and read back in R20
   (`make views`, `make views REVISION=final`).
-- Open in both revisions, in `signoff/pending`: the project's own clock
-  targets (`clock-report`). The `core_clk` skew is 92.2 ps at SS in base
-  and 169.9 ps in final against 47 ps, and tree pins behind clock gates
-  and balancing buffers are above 60 ps (base 88.1 ps at 4 pins at SS,
-  final 131.7 ps at 9 pins at SS, 4 at TT and 3 at FF); every flip-flop and
-  SRAM clock pin is under 60 ps. Four trees were tried for base (R10 to
-  R13) and three changes of the tree stage for final (R19), each recorded
-  in `runs/` with its figures and cause. These misses are the project's own
-  targets; the sign-off's clock-pin slew and port skew pass in both
+- Closed in revision base: the slew limit of 60 ps at every pin of the
+  clock tree, at every corner and mode (47.9 ps at SS), met by the tree.
+- Open, in `signoff/pending`: the project's own clock targets
+  (`clock-report`). The `core_clk` skew is 89.8 ps at SS in base and
+  133.7 ps in final against 47 ps. In revision final, tree pins in the
+  full north of the west strip and on two long leaf nets are above 60 ps
+  (113.8 ps at 8 pins at SS, 5 at TT, 4 at FF); every flip-flop and SRAM
+  clock pin is under 60 ps. Revision final is signed off by the command but
+  does not meet this limit of the specification. The trees tried for base
+  (R10 to R13, R18, R20) and the changes of the tree stage for final (R19a
+  to R19c, R20) are recorded in `runs/` with their figures and causes.
+  The sign-off's own clock-pin slew (at TT) and port skew pass in both
   revisions.
 - `signoff run --release` on both configurations in the same clone after
-  R18 ended SIGNOFF PASS (28 checks for base, 29 for final;
-  `runs/r18_release/base/release.txt` and `final/release.txt`). The own
-  clock targets stay open in `signoff/pending`, as rows of the project's
-  own that the command does not judge.
+  R20: revision base ended SIGNOFF PASS with 28 checks
+  (`runs/r20_release/base/release.txt`), and revision final with 29
+  (`runs/r20_release/final/release.txt`). The own clock
+  targets stay open in `signoff/pending`, as rows of the project's own that
+  the command does not judge.
 
 The targets and the measured results of both revisions are given below,
-all from run R18 (the recording run of release 1.0) but for the model
+all from run R20 (the recording run of release 1.0) but for the model
 figures, which `make model-check` gives.
 
-| Target                                   | Limit                 | Base (R18)                        | Final (R18)                       |
+| Target                                   | Limit                 | Base (R20)                        | Final (R20)                       |
 |------------------------------------------|-----------------------|-----------------------------------|-----------------------------------|
 | Sign-off                                 | SIGNOFF PASS          | PASS, 27 checks (28 with `--release`) | PASS, 28 checks (29 with `--release`) |
 | Block period (`bench_block_cycles`)      | at most 4,608 cycles  | 4,407 cycles                      | 4,407 cycles                      |
-| Cells                                    | about 46,000 (base)   | 41,997 synthesized, 48,011 placed | 46,932 synthesized, FINAL_PLACED placed |
+| Cells                                    | about 46,000 (base)   | 41,997 synthesized, 48,121 placed | 46,932 synthesized, 53,005 placed |
 | Starting utilization                     | 52% (base), about 56% (final) | 52.1%                     | 57.9%                             |
-| Setup at SS, func, routed                | met                   | +28.3 ps (+24.5 ps before the ECO stage) | +7.1 ps (-22.4 ps before)   |
-| Hold at every corner, routed             | met                   | +1.29 ps (-4.2 ps before the ECO stage) | +2.18 ps (-76.6 ps before)  |
+| Setup at SS, func, routed                | met                   | +32.0 ps (+25.9 ps before the ECO stage) | +7.1 ps (-46.6 ps before)   |
+| Hold at every corner, routed             | met                   | +2.46 ps (-5.2 ps before the ECO stage) | +0.88 ps (-28.6 ps before)  |
 | Slew, capacitance, fanout                | Liberty and SDC limits | met                              | met                               |
-| Scan shift, every chain, final netlist   | pass                  | 8 chains, 6,894 flip-flops, pass  | 8 chains, 7,231 flip-flops, FINAL_SCAN  |
-| Four-state reset simulation              | no unknown control output | 5 of 5 pass                   | FINAL_FOUR                       |
-| Port skew at the core port registers     | at most 47 ps         | 15.8 ps at SS                     | 29.6 ps at SS                     |
-| Clock-pin slew at TT (sign-off)          | at most 60 ps         | 35.3 ps                           | 47.0 ps                           |
-| Skew of `core_clk` at SS, func           | at most 47 ps         | 92.2 ps (missed, pending)         | 169.9 ps (missed, pending)        |
-| Slew at every clock tree pin, all corners | at most 60 ps        | 88.1 ps at SS at 4 pins (missed, pending); sinks 42.8 ps | 131.7 ps at SS at 9 pins, `fab_clk` root 65.0 ps (missed, pending); sinks 52.1 ps |
-| Static IR drop per rail, sign-off's bumps | at most 3%           | 1.45% VDD, 1.64% VSS (estimate)   | 1.49% VDD, 1.63% VSS (estimate)   |
-| Static IR drop, ends of the bump range   | at most 3%            | 1.70% VDD, 1.73% VSS (high end)   | 1.75% VDD, 1.73% VSS (high end)   |
+| Scan shift, every chain, final netlist   | pass                  | 8 chains, 6,894 flip-flops, pass  | 8 chains, 7,231 flip-flops, pass  |
+| Four-state reset simulation              | no unknown control output | 5 of 5 pass                   | 5 of 5 pass                       |
+| Port skew at the core port registers     | at most 47 ps         | 15.9 ps at SS                     | 38.1 ps at SS                     |
+| Clock-pin slew at TT (sign-off)          | at most 60 ps         | 32.0 ps                           | 38.2 ps                           |
+| Skew of `core_clk` at SS, func           | at most 47 ps         | 89.8 ps (missed, pending)         | 133.7 ps (missed, pending)        |
+| Slew at every clock tree pin, all corners | at most 60 ps        | 47.9 ps at SS, met; sinks 37.1 ps | 113.8 ps at SS at 8 pins, 5 at TT, 4 at FF (missed, pending); sinks 44.1 ps |
+| Static IR drop per rail, sign-off's bumps | at most 3%           | 1.56% VDD, 1.63% VSS (estimate)   | 1.48% VDD, 1.67% VSS (estimate)   |
+| Static IR drop, ends of the bump range   | at most 3%            | 1.77% VDD, 1.73% VSS (high end)   | 1.74% VDD, 1.76% VSS (high end)   |
 | DRC, LVS, routing                        | clean                 | clean, no router violation        | clean, no router violation        |
 | Pins, pin order and outline              | those of base         | \-                                | equal (frozen check, 245 of 245 pins by `make pin-compare`) |
 | Die area                                 | at most 23,234 um2    | 23,234 um2                        | 23,234 um2                        |
 | Outline aspect ratio                     | at most 1.3:1         | core 129.924 x 168.750 um, 1.299:1 | the same                         |
 | Macro joints                             | at least 0.048 um     | 9 joints at 0.048 um              | 9 joints at 0.048 um              |
-| SLVT share of cells                      | at most 32%           | 4.5% (2,163 of 48,011)            | FINAL_SLVT            |
+| SLVT share of cells                      | at most 32%           | 4.5% (2,164 of 48,121)            | 3.4% (1,809 of 53,005)            |
 | Routing layers                           | signals M1 to M7      | M2 to M7 used, none above         | M2 to M7 used, none above         |
 | Coverage, lines and branches             | at least 90%          | 99.8%, 99.7%                      | 99.8%, 99.7%                      |
 | Mutants caught, all and control          | 26 of 30, 14 of 20    | 30 of 30, 20 of 20                | 30 of 30, 20 of 20                |
 | Power, workload                          | \-                    | 100.9 mW (estimate)               | 102.0 mW (estimate)               |
-| Cell area, wire length                   | \-                    | 7,230.5 um2, 352,714 um           | 7,974.3 um2, 403,400 um           |
+| Cell area, wire length                   | \-                    | 7,242.1 um2, 354,620 um           | 7,938.9 um2, 404,568 um           |
 | Output SNR, model, noise at -12 dBFS     | \-                    | 59.5 dB                           | \-                                |
 | Rotator SNR and largest spur, model      | at least 65 dB, at most -68 dBc | \-                     | 65.17 dB, -68.32 dBc (33 steps)   |
 
 The "before the ECO stage" figures are the flow's own timing at the start of
-the ECO stage's first pass (OpenRCX extraction). `make signoff` of R18
-exited 1, because the own clock report failed in both revisions (the
-pending clock targets); every other step passed.
+the ECO stage's first pass (OpenRCX extraction). `make signoff` of R20
+exited with make's status 2 (`signoff: exit 1`), because the own clock
+report failed in both revisions (the pending clock targets); every other
+step passed.
 
 Figures through the SRAM macros (timing, power, IR drop) rest on their
 typical-only Liberty and the specification's macro power, so they are
@@ -125,37 +129,43 @@ estimates.
   there on. Revision final's tree stage wrote the same log as R17's and a
   different database. A rebuild of a commit therefore gives a new layout,
   which must be signed off again.
-- R18 ran twice in its clone: the OOM killer ended base's first detailed
-  route beside two scratch runs, and the second `make signoff` resumed
-  from the saved stages. Two detailed routes of this design at once take
-  about 35 GB of the machine's 47 GB, and the ECO stage holds 20 GB.
+- Two detailed routes of this design at once take about 35 GB of the
+  machine's 47 GB, and the ECO stage holds 20 GB. In R18 the OOM killer
+  ended base's first detailed route beside two scratch runs, and a second
+  `make signoff` resumed from the saved stages; R20 ran alone and once.
 - The IR drop is judged at the sign-off's alignment and at both ends of the
   range of alignments with the fewest bumps (`make ir-alignments`); the
   offsets between them have not been run, and the high end gives more drop
-  (1.75% at most in R18) than the sign-off's alignment.
+  (1.77% at most in R20) than the sign-off's alignment.
 - In R16F the ECO stage's fourth round took a hold miss of 0.11 ps as
   mended without putting a buffer on its path, for a reason inside that
   session that was not found; the stage's second pass, in a new session,
   mended it (`runs/r16_eco_second_pass/record.rst`).
 - Revision final's tree, built by base's scripts, is worse than base's
-  (R18: `core_clk` skew 169.9 ps at SS, tree pins up to 131.7 ps; R17
-  170.9 ps). In R17 its 19 latest flip-flops sat behind a balancing buffer
-  that the tree stage's last legalization moved 28 um from its subtree in
-  the full north of the west strip, and the other sinks spread over
-  78.6 ps. Three changes of the tree stage (sizing on legal places,
-  legalizing the tree before the repairs, sizing on global-route
-  parasitics) did not improve it; the one routed (R19b) came out worse
-  (211.2 ps), see `runs/r19_final_tree/record.rst`.
+  and misses the tree slew limit (R20: 113.8 ps at 8 pins at SS, 5 at TT,
+  4 at FF; skew 133.7 ps). Two balancing buffers of the `u_ingress` skid
+  gates, inserted at their subtree roots in the full north of the west
+  strip, were legalized 14 um and 18 um away; a trunk delay buffer drives
+  two loads 40 um apart, and two twiddle leaves drive one far-sink buffer
+  each, 40 um to 58 um away, which stayed under the split threshold on
+  placement estimates. Four changes of the tree stage (R19a to R19c, R20)
+  did not meet the limit; see `runs/r19_final_tree/record.rst` and
+  `runs/r20_tree_slew/record.rst`. A balancing step that places its
+  buffers where the strip has room, or a wider west strip for final, has
+  not been tried.
 - The skew target of `core_clk` (47 ps at SS) is missed by every tree tried.
   Placement balanced the trees to 38 ps to 46 ps, and routing spread them to
-  89.8 ps (R11, R15) to 165.2 ps (R13). Holding the balanced tree FIRM (R12,
+  89.8 ps (R11, R15, R20) to 165.2 ps (R13). Holding the balanced tree FIRM (R12,
   R13) kept its balance through the tree stage but stretched the leaf nets
   of flip-flops that later legalizations moved, and made the routed tree
   worse. A balancing step on global-route or extracted parasitics has not
   been written.
-- Tree pins behind ICGx1 clock gates and at split-buffer inputs reach
-  92.6 ps at SS (the limit is 60 ps at every corner). Moving each subtree's
-  root beside its gate (R12, R13) gave worse routed wires on those nets.
+- Before R20, tree pins behind ICGx1 clock gates and at split-buffer
+  inputs reached 88.1 ps to 92.6 ps at SS in base (R11, R15, R18); moving
+  each subtree's root beside its gate (R12, R13) gave worse routed wires.
+  From R20 the tree stage sizes those drivers (`flow/scripts/tree_slew.tcl`)
+  and base meets the limit. The sizing's thresholds (30 ps and 45 ps at
+  SS) were set from R18's readings and not varied.
 - The tree stage's split rounds give different results at different thread
   counts (R12 scratch runs), so the flow runs at a fixed count (`FLOW_CORES`
   in `flow/flow.mk`, 8 for revision base and 7 for revision final, which
