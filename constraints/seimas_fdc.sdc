@@ -111,10 +111,14 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The SRAM macros have a typical view only, so they take 10%
+# The SRAM macros have a typical view only, so they take 10% on their arcs
+# and on their setup and hold checks. OpenSTA applies the early factor to hold
+# checks and the late one to setup checks, so both are 1.10 to lengthen both.
 set sram_cells [required [get_lib_cells */fakeram*] "SRAM macro cell"]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late  -cell_delay 1.10 $sram_cells
+set_timing_derate -early -cell_check 1.10 $sram_cells
+set_timing_derate -late  -cell_check 1.10 $sram_cells
 
 # ============================================================================
 # Mode

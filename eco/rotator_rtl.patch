@@ -77,7 +77,7 @@ index 0cc4834..afd47d4 100644
  
  endmodule
 diff --git a/rtl/fdc_regs.sv b/rtl/fdc_regs.sv
-index b7ed1f0..834edf0 100644
+index 7a29a36..652a8e5 100644
 --- a/rtl/fdc_regs.sv
 +++ b/rtl/fdc_regs.sv
 @@ -19,6 +19,8 @@ module fdc_regs (
@@ -204,7 +204,7 @@ index b7ed1f0..834edf0 100644
  
    assign write_word[0] = write_phase & (phase_offset == OFFSET_DATA0);
    assign write_word[1] = write_phase & (phase_offset == OFFSET_DATA1);
-@@ -284,20 +299,51 @@ module fdc_regs (
+@@ -303,20 +318,51 @@ module fdc_regs (
  
    assign twiddle_entry = entry_word;
  
@@ -244,7 +244,7 @@ index b7ed1f0..834edf0 100644
    always_comb begin
      case (phase_offset)
 -      OFFSET_CTRL:   read_value = {31'd0, enable};
--      OFFSET_STATUS: read_value = {29'd0, tap_error, core_reset_seen, status_idle};
+-      OFFSET_STATUS: read_value = {29'd0, tap_error, status_core_reset, status_idle};
 -      OFFSET_INDEX:  read_value = {24'd0, twiddle_index};
 -      OFFSET_DATA0:  read_value = entry_word[0];
 -      OFFSET_DATA1:  read_value = entry_word[1];
@@ -252,7 +252,7 @@ index b7ed1f0..834edf0 100644
 -      OFFSET_DATA3:  read_value = entry_word[3];
 -      default:       read_value = '0;
 +      OFFSET_CTRL:     read_value = {31'd0, enable};
-+      OFFSET_STATUS:   read_value = {29'd0, tap_error, core_reset_seen, status_idle};
++      OFFSET_STATUS:   read_value = {29'd0, tap_error, status_core_reset, status_idle};
 +      OFFSET_INDEX:    read_value = {24'd0, twiddle_index};
 +      OFFSET_DATA0:    read_value = entry_word[0];
 +      OFFSET_DATA1:    read_value = entry_word[1];
@@ -709,10 +709,10 @@ index b3759c4..4df812b 100644
      .out_data        (out_data),
      .out_ready       (out_ready),
 diff --git a/signoff/seimas_fdc.toml b/signoff/seimas_fdc.toml
-index 5a4cbe5..d667283 100644
+index cc58890..a8f83c6 100644
 --- a/signoff/seimas_fdc.toml
 +++ b/signoff/seimas_fdc.toml
-@@ -112,8 +112,8 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched into c
+@@ -115,8 +115,8 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched into c
  # (fdc_sync) of the receiving clock
  [[crossing]]
  scheme = "synchroniser"
@@ -723,7 +723,7 @@ index 5a4cbe5..d667283 100644
  
  [[crossing]]
  scheme = "reset"
-@@ -134,6 +134,15 @@ from   = ["u_regs.g_word[*].word_value", "u_regs.twiddle_index"]
+@@ -137,6 +137,15 @@ from   = ["u_regs.g_word[*].word_value", "u_regs.twiddle_index"]
  to     = ["u_tw.wdata_q", "u_tw.addr_q"]
  reason = "twiddle entry and index, stable from before twiddle_request rises until the acknowledge returns"
  

@@ -195,20 +195,33 @@ module fdc_regs (
 
   logic [2:0] settle_count;
   logic       status_idle;
+  logic       status_core_reset;
   logic       tap_error;
   logic       tap_toggle_last;
+  logic [3:0] core_reset_history;
   logic       tap_edge;
 
   // STATUS.IDLE is registered, so idle_next is what the next data phase will
   // see. A CTRL write clears it whatever the data.
   assign idle_next = ~enable & core_idle_seen & ~core_reset_seen & (settle_count == 3'd0) & ~write_ctrl;
 
-  // Toggle edges are ignored while the core is in reset, because the tap
-  // stage may clear its toggle there without a dropped beat.
-  assign tap_edge = (tap_toggle_seen ^ tap_toggle_last) & ~core_reset_seen;
+  // The tap stage clears its toggle in the first core cycle after a core
+  // reset. Edges are ignored from the third cycle in which the reset is seen
+  // to the fourth after it, which covers that clear for a core_clk period of
+  // up to two fab_clk periods, but not a drop made before the reset took
+  // effect, whose edge arrives at most one cycle after the reset. The history
+  // starts full out of fabric reset, so that the synchronizers flush unseen.
+  assign tap_edge = (tap_toggle_seen ^ tap_toggle_last) & ~(|core_reset_history[3:1]);
 
   always_ff @(posedge clk) begin
     tap_toggle_last <= tap_toggle_seen;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      core_reset_history <= '1;
+    else
+      core_reset_history <= {core_reset_history[2:0], core_reset_seen};
   end
 
   // Register bits. The settle count starts full out of fabric reset, which
@@ -231,6 +244,12 @@ module fdc_regs (
       status_idle <= idle_next;
       tap_error   <= tap_edge | (tap_error & ~(write_status & hwdata[2]));
     end
+  end
+
+  // CORE_RESET is registered beside IDLE, so that a read never shows the
+  // reset of one cycle with the idle state of the cycle before.
+  always_ff @(posedge clk) begin
+    status_core_reset <= core_reset_seen;
   end
 
   // ==========================================================================
@@ -291,7 +310,7 @@ module fdc_regs (
   always_comb begin
     case (phase_offset)
       OFFSET_CTRL:   read_value = {31'd0, enable};
-      OFFSET_STATUS: read_value = {29'd0, tap_error, core_reset_seen, status_idle};
+      OFFSET_STATUS: read_value = {29'd0, tap_error, status_core_reset, status_idle};
       OFFSET_INDEX:  read_value = {24'd0, twiddle_index};
       OFFSET_DATA0:  read_value = entry_word[0];
       OFFSET_DATA1:  read_value = entry_word[1];

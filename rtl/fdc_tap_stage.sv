@@ -156,11 +156,10 @@ module fdc_tap_stage (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fill_index       <= 1'b0;
-      beat_count       <= 7'd0;
-      dropping         <= 1'b0;
-      drop_first       <= 1'b0;
-      tap_error_toggle <= 1'b0;
+      fill_index <= 1'b0;
+      beat_count <= 7'd0;
+      dropping   <= 1'b0;
+      drop_first <= 1'b0;
     end
     else if (beat_accept) begin
       if (beat_close) begin
@@ -176,10 +175,26 @@ module fdc_tap_stage (
     else if (beat_drop) begin
       if (source_last)
         dropping <= 1'b0;
-      if (drop_first)
-        tap_error_toggle <= ~tap_error_toggle;
       drop_first <= 1'b0;
     end
+  end
+
+  // Error toggle. It keeps its level through a core reset, so that a drop
+  // made just before the reset still reaches the fabric side, which needs the
+  // level to stand for a few fab_clk cycles. It is cleared in the first cycle
+  // after the reset, so power-up leaves it known. The fabric side ignores
+  // that clear.
+  logic reset_last;
+
+  always_ff @(posedge clk) begin
+    reset_last <= rst;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_last & ~rst)
+      tap_error_toggle <= 1'b0;
+    else if (~rst & beat_drop & drop_first)
+      tap_error_toggle <= ~tap_error_toggle;
   end
 
   // --------------------------------------------------------------------------
