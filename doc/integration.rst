@@ -76,9 +76,30 @@ Clocks
 ======
 
 ``core_clk`` (941 ps, 1.0625 GHz) and ``fab_clk`` (2,500 ps, 400 MHz) are
-asynchronous. Every crossing inside the slice is synchronized, so the chip
-needs no relation between them. Both enter near the centre of the north
-edge, and each is buffered beside its pin.
+asynchronous, and every crossing inside the slice is synchronized. The
+``core_clk`` period must be at most 1.25 times the ``fab_clk`` period.
+``fab_clk`` may stop while the core runs, but not during a core reset. Both
+clocks enter near the centre of the north edge, and each is buffered beside
+its pin.
+
+The ratio comes from STATUS.IDLE, which waits a fixed eight ``fab_clk``
+cycles after a write to ``CTRL`` (Seimas-FDC interface specification,
+section Registers). Each two-flip-flop synchronizer is counted at three edges
+of its clock, the third for a metastable first stage. When software sets
+``CTRL.ENABLE`` and clears it in the next write, the core sees the enable at
+most three ``core_clk`` edges after the first write, registers ``core_idle``
+low at the fourth, and the fabric side sees it at most three ``fab_clk`` edges
+later. That must happen within the seven ``fab_clk`` cycles of the second
+write's settle count, so 4 T\ :sub:`core` + 3 T\ :sub:`fab` ≤ 8
+T\ :sub:`fab`, which gives T\ :sub:`core` ≤ 1.25 T\ :sub:`fab`
+(3,125 ps at the rated ``fab_clk``). A ``TW_DATA3`` write raises its request
+one edge after its address phase, and the core writes the entry and registers
+the acknowledge at the fourth ``core_clk`` edge after that. The fabric side
+sees the acknowledge at most three ``fab_clk`` edges later and raises
+``hreadyout`` at the next, so the write waits at most
+4 + 4 T\ :sub:`core` / T\ :sub:`fab` cycles, rounded up. That is 9 at the
+limit, and the 12 that the interface specification gives hold up to a ratio
+of 2.
 
 The port budgets count from the mean arrival of each clock at the slice's
 registers, and sign-off holds every port register within 5% of the period of

@@ -76,7 +76,10 @@ Streams
 The three streams use the valid/ready handshake. A transfer happens at a
 rising edge of ``core_clk`` at which both valid and ready are 1. Valid must
 not depend on ready. The slice holds ``out_valid`` and ``out_data`` until the
-transfer. The slice may lower ``in_ready`` or ``tap_ready`` in any cycle.
+transfer. A source may lower valid or change its data before the transfer.
+The slice may lower ``in_ready`` or ``tap_ready`` in any cycle. While
+enabled, with ``out_ready`` high and tap sets in time, ``in_ready`` stays high
+for a source of at most 122.88 MS/s.
 
 ``in_ready`` and ``tap_ready`` are 0 while the core is in reset and while the
 core sees ``CTRL.ENABLE`` clear. ``out_valid`` is 0 while the core is in reset.
@@ -103,7 +106,9 @@ Response timing:
 * A read has one wait state. Its data reflect every earlier transfer,
   including a write in the data phase just before.
 * An ERROR response takes two cycles: ``hresp`` 1 with ``hreadyout`` 0, then
-  ``hresp`` 1 with ``hreadyout`` 1. The transfer has no effect.
+  ``hresp`` 1 with ``hreadyout`` 1. The transfer has no effect, except that a
+  ``TW_DATA3`` write that a core reset overtook leaves its value in
+  ``TW_DATA3``.
 * During a fabric reset ``hreadyout`` is 1 and ``hresp`` is 0.
 
 HBURST, HPROT and HMASTLOCK are not ports. Bursts are taken as single
@@ -123,7 +128,8 @@ Offset  Name        Access Fields
 0x010   TW_DATA0    RW     entry bits 31:0
 0x014   TW_DATA1    RW     entry bits 63:32
 0x018   TW_DATA2    RW     entry bits 95:64
-0x01C   TW_DATA3    RW     entry bits 127:96, a write commits the entry
+0x01C   TW_DATA3    RW     entry bits 127:96, a write commits the entry, bits 31:24
+                           are stored and read back, and are written 0
 0x020   ROT_STEP    RW     31:0: rotator phase step (revision final, ERROR in base)
 0x024   ROT_CTRL    RW     0: ENABLE of the rotator (revision final, ERROR in base)
 ======= =========== ====== =========================================================
@@ -134,10 +140,17 @@ register resets to 0 on the fabric reset and keeps its value through a core
 reset.
 
 STATUS.IDLE is 1 when ``CTRL.ENABLE`` is 0, the core is idle and out of reset,
-and at least eight ``fab_clk`` cycles have passed since the last write to
-``CTRL`` or the end of a fabric reset. STATUS.CORE_RESET is 1 while the fabric side sees the core domain in
-reset. STATUS.TAP_ERROR is set when the tap stage drops a beat (see the
-specification, section Taps) and is cleared by writing 1 to bit 2.
+and at least eight ``fab_clk`` cycles have passed since the edge that ends the
+data phase of the last write to ``CTRL``, or the last ``fab_clk`` edge that
+samples ``fab_rst_n`` low. STATUS.CORE_RESET is 1 while the fabric side sees
+the core domain in reset. The three bits of a STATUS read are taken in the same
+``fab_clk`` cycle, so no read returns IDLE and CORE_RESET both set.
+
+STATUS.TAP_ERROR is set by the first beat dropped after a set closed at its
+96th beat (see the specification, section Taps), also when a core reset
+follows the drop, and is cleared by writing 1 to bit 2. A beat dropped during
+a fabric reset, or within three ``fab_clk`` cycles before or after it, may go
+unreported.
 
 Twiddle writes
 --------------
@@ -149,7 +162,8 @@ while the fabric side sees the core in reset. A write to ``TW_DATA3`` that is
 accepted writes the 128-bit entry {TW_DATA3, TW_DATA2, TW_DATA1, TW_DATA0} at
 ``TW_INDEX`` and then increments ``TW_INDEX``. It holds ``hreadyout`` low
 until the core domain has written the entry, which takes at most 12
-``fab_clk`` cycles.
+``fab_clk`` cycles within the clock ratio of the Seimas-FDC integration notes,
+section Clocks.
 
 The core domain never writes the twiddle table while it is in reset. A core
 reset can still overtake an accepted ``TW_DATA3`` write, because the fabric

@@ -142,7 +142,7 @@ Formats
 A sample is a 32-bit word with I in bits 15:0 and Q in bits 31:16, each two's
 complement. Taps have the same format and are read as Q1.15 (tap value /
 32,768). Every memory stores 16-bit I and Q. The engine computes in
-``ENGINE_WIDTH`` = *E* bits (16 to 20, 18 by default). Twiddles are 20-bit two's
+``ENGINE_WIDTH`` = *E* bits (16 to 20, 20 as delivered). Twiddles are 20-bit two's
 complement components with 1.0 = 2\ :sup:`18`, rounded to the nearest integer
 with halves away from zero: Re *W*\ :sup:`m` = round(2\ :sup:`18` cos(2π *m* /
 1,024)), Im *W*\ :sup:`m` = round(-2\ :sup:`18` sin(2π *m* / 1,024)).
@@ -214,7 +214,7 @@ Exponents
 ---------
 
 Exponents are kept as 10-bit two's complement integers. From the rules above
-they stay within -163 (all-zero taps and window) and +62.
+they stay within -165 (all-zero taps and window) and +62.
 
 Output conversion
 -----------------
@@ -537,10 +537,13 @@ Enable and idle
 ``CTRL.ENABLE`` reaches the core through a two-flip-flop synchronizer. Block
 start, ``in_ready`` and ``tap_ready`` follow the synchronized value. A block
 that has started always completes. The core is idle when it sees the disable
-and no block is in progress. ``STATUS.IDLE`` is the core's idle state seen
+and no block is in progress. A block is in progress until its I5 ends, so
+``STATUS.IDLE`` can rise while its output still waits in the output ring.
+``STATUS.IDLE`` is the core's idle state seen
 through a synchronizer, qualified in the fabric domain by ``CTRL.ENABLE`` clear,
 no core reset, and eight ``fab_clk`` cycles since the last write to ``CTRL``,
-which covers the round trip of both synchronizers. Twiddle writes are accepted
+which covers the round trip of both synchronizers within the clock ratio of the
+Seimas-FDC integration notes, section Clocks. Twiddle writes are accepted
 only while ``STATUS.IDLE`` is set, so a write while the slice is enabled or
 while the fabric side sees the core reset gets an ERROR response and changes
 nothing.
@@ -588,7 +591,7 @@ West strip          port registers, ingress, tap writer, AHB slave,  11.30
                     twiddle loader, input transpose, twiddle path
 Twiddle column      u_ts, u_tw, pins west, back to back with set A   16.72
 Set A               u_ws_a_bank0 to 3, pins east                     8.36
-Engine strip        engine datapath and sequencer                    27.24
+Engine strip        engine datapath and sequencer                    28.24
 Set B               u_ws_b_bank0 to 3, pins west                     8.36
 Output column       u_tf, u_or, pins east, back to back with set B   16.72
 East strip          egress, output registers, transfer function      23.50
