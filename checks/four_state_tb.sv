@@ -184,6 +184,27 @@ module four_state_tb;
     $display("RESET core %0d core_clk and %0d fab_clk edges, fabric %0d fab_clk edges", core_edges, core_reset_fabric, fab_edges);
     watch("release");
 
+    // STATUS read, every bit known and TAP_ERROR clear after power-up
+    @(posedge fab_clk);
+    #(INPUT_DELAY_PS);
+    hsel = 1'b1;
+    haddr = 12'h004;
+    htrans = 2'b10;
+    hwrite = 1'b0;
+    hsize = 3'b010;
+    @(posedge fab_clk);
+    #(INPUT_DELAY_PS);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hsize = 3'b000;
+    @(posedge fab_clk);
+    while (hreadyout !== 1'b1 && waits < 16) begin
+      waits += 1;
+      @(posedge fab_clk);
+    end
+    $display("READ STATUS hrdata %b hresp %b waits %0d", hrdata[2:0], hresp, waits);
+    waits = 0;
+
     // Address phase, then data phase until the slave is ready
     @(posedge fab_clk);
     #(INPUT_DELAY_PS);
