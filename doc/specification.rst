@@ -445,8 +445,9 @@ u_tw                  fakeram_256x128   16.72 x 84.0     twiddle table
 ===================== ================= ================ =============================
 
 The macro area is 10,534 um2. The macros' Liberty is typical only (218 ps
-clock-to-output, 50 ps setup and hold), so timing applies a 10% derate to them
-and every figure that rests on it is an estimate. All macro pins are on the
+clock-to-output, 50 ps setup and hold), so timing applies a 10% derate to
+their arcs and to their setup and hold checks (55 ps at every corner), and
+every figure that rests on it is an estimate. All macro pins are on the
 west edge on M4.
 
 Twiddle table

@@ -312,7 +312,7 @@ module seimas_fdc_scan_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     run_name = $sformatf("%s seed %0d", test_name, seed);
 
-    core_period_ps = int'(period_ns * 1000.0 + 0.5);
+    core_period_ps = int'(period_ns * 1000.0);
     test_random    = new(seed, 1);
     fab_phase_ps   = test_random.range(1, fab_period_ps - 1);
 

@@ -135,8 +135,12 @@ module seimas_fdc_tb;
     end
   endtask
 
+  // $realtime is copied first, because Verilator truncates it to whole ns
+  // when it is scaled in the same expression.
   function automatic int now_ps();
-    return int'($realtime * 1000.0 + 0.5);
+    realtime now;
+    now = $realtime;
+    return int'(now * 1000.0);
   endfunction
 
   // Reset edges are kept 60 ps away from clock edges, so that the bench and
@@ -1023,13 +1027,71 @@ module seimas_fdc_tb;
   // Run framing
   // ==========================================================================
 
+  task automatic wait_beats(input int count);
+    int start;
+    start = core_cycle;
+    while (tap_index < count) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 2000)
+        bench_fail($sformatf("only %0d of %0d beats taken", tap_index, count));
+    end
+    repeat (30)
+      @(posedge core_clk);
+  endtask
+
+  // The overflow set is 96 beats without tap_last, which close it, and one
+  // with tap_last, which is dropped. The last beat is held until the set has
+  // closed and is then released at a falling edge of core_clk, so that its
+  // transfer, two rising edges later, falls in the given quarter of a
+  // fab_clk cycle.
+  task automatic drop_overflow_beat(input int quarter, output int transfer_ps);
+    int start;
+    int phase_ps;
+    wait_beats(96);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      @(negedge core_clk);
+      phase_ps = (now_ps() + core_period_ps + core_low_ps - fab_phase_ps - fab_period_ps / 2)
+                 % fab_period_ps;
+      if (phase_ps / (fab_period_ps / 4) == quarter)
+        break;
+    end
+    tap_limit = 97;
+    start = core_cycle;
+    wait (tap_index == 97 || core_cycle - start > 20);
+    if (tap_index != 97)
+      bench_fail("beat after the overflow set not taken");
+    transfer_ps = now_ps();
+  endtask
+
+  // core_rst_n falls fall_ps after the transfer of the dropped beat. The
+  // source restarts the overflow set on the reset.
+  task automatic drop_against_reset(input fdc_case overflow, input int fall_ps,
+                                    input int quarter);
+    int  transfer_ps;
+    int  phase_ps;
+    real fall_cycles;
+    drop_overflow_beat(quarter, transfer_ps);
+    #(fall_ps * 1ps);
+    tap_limit = 96;
+    core_pulse(overflow);
+    fall_cycles = real'(now_ps() - core_reset_ps - transfer_ps) / core_period_ps;
+    phase_ps = (transfer_ps - fab_phase_ps - fab_period_ps / 2) % fab_period_ps;
+    repeat (40)
+      @(posedge fab_clk);
+    check_tap_error(1'b1,
+                    $sformatf("core_rst_n fell %0.2f core cycles after a drop at fab_clk phase %0d ps",
+                              fall_cycles, phase_ps));
+  endtask
+
   task automatic run_framing();
     fdc_case stream;
     fdc_case restart;
     fdc_case partial;
+    fdc_case overflow;
     int      start;
     int      overflow_ends[$];
     int      set_start;
+    int      transfer_ps;
     stream  = load_case("framing");
     restart = load_case("restart_a");
     if (!stream.tap_error)
@@ -1083,6 +1145,36 @@ module seimas_fdc_tb;
     core_reset(restart);
     check_release();
     finish_case(case_limit(restart));
+
+    // TAP_ERROR across a core reset, first with no beat dropped
+    overflow = new("overflow");
+    for (int beat = 0; beat < 97; beat++)
+      overflow.beats.push_back({beat == 96, test_random.next(), test_random.next()});
+    tap_limit = 96;
+    core_reset(overflow);
+    wait_beats(96);
+    core_reset(overflow);
+    repeat (40)
+      @(posedge fab_clk);
+    check_tap_error(1'b0, "core reset with no beat dropped");
+
+    // Drop up to three core cycles ahead of the fall, in each quarter of
+    // fab_clk, then further ahead
+    for (int tenths = 1; tenths < 30; tenths++)
+      for (int quarter = 0; quarter < 4; quarter++)
+        drop_against_reset(overflow, tenths * core_period_ps / 10, quarter);
+    for (int cycles = 3; cycles <= 12; cycles += 3)
+      drop_against_reset(overflow, cycles * core_period_ps, cycles % 4);
+
+    // A cleared error stays clear across a core reset
+    drop_overflow_beat(0, transfer_ps);
+    repeat (40)
+      @(posedge fab_clk);
+    check_tap_error(1'b1, "drop with no core reset");
+    core_reset(overflow);
+    repeat (40)
+      @(posedge fab_clk);
+    check_tap_error(1'b0, "core reset after TAP_ERROR was cleared");
   endtask
 
   // ==========================================================================
@@ -1145,6 +1237,56 @@ module seimas_fdc_tb;
     end
     $display("[%0t] %s: IDLE first read set %0d cycles after the CTRL write (enabled before %0d)",
              $realtime, run_name, first_idle, enable_before);
+  endtask
+
+  // STATUS read back to back, one wait state each, while core_rst_n falls at
+  // the given phase of fab_clk and rises the minimum low time later. The
+  // reads must go from 0x1 to 0x2 and back to 0x1, never through 0x3.
+  task automatic status_across_core_reset(input int phase_ps);
+    ahb_response response;
+    longint      fall_edge;
+    longint      rise_edge;
+    int          fall_phase_ps;
+    logic [1:0]  status;
+    bit          reset_read;
+    string       label;
+    reg_expect(STATUS_ADDR, 32'h1, "STATUS before a core reset");
+    for (int read = 0; read < 24; read++)
+      bus.post(word_request(1'b0, STATUS_ADDR, 32'h0));
+    @(bus.accepted);
+    #((3 * fab_period_ps + phase_ps) * 1ps);
+    fork
+      core_pulse(null);
+      begin
+        wait (!core_rst_n);
+        fall_edge = bus.edge_count;
+        fall_phase_ps = (now_ps() - fab_phase_ps - fab_period_ps / 2) % fab_period_ps;
+        wait (core_rst_n);
+        rise_edge = bus.edge_count;
+      end
+    join
+
+    reset_read = 1'b0;
+    for (int read = 0; read < 24; read++) begin
+      bus.collect(response);
+      status = response.rdata[1:0];
+      if (response.done_edge <= rise_edge)
+        label = $sformatf("STATUS read %0d fab_clk cycles after core_rst_n fell at phase %0d ps",
+                          response.done_edge - fall_edge, fall_phase_ps);
+      else
+        label = $sformatf("STATUS read %0d fab_clk cycles after core_rst_n rose",
+                          response.done_edge - rise_edge);
+      if (status == 2'h3)
+        bench_fail($sformatf("%s: IDLE and CORE_RESET both set", label));
+      if (status == 2'h0 && !reset_read)
+        bench_fail($sformatf("%s: IDLE clear before CORE_RESET was set", label));
+      if (status == 2'h2)
+        reset_read = 1'b1;
+    end
+    if (!reset_read)
+      bench_fail("no STATUS read during the core reset showed CORE_RESET");
+    if (status != 2'h1)
+      bench_fail($sformatf("%s: 0x%0h, 0x1 expected", label, status));
   endtask
 
   task automatic run_ahb();
@@ -1259,6 +1401,10 @@ module seimas_fdc_tb;
     if (response.error)
       bench_fail("commit with a held address phase failed");
     reg_expect(TW_INDEX_ADDR, 32'h2, "TW_INDEX after a held commit");
+
+    // STATUS read back to back across a core reset, at 20 phases of fab_clk
+    for (int phase = 0; phase < 20; phase++)
+      status_across_core_reset(fab_period_ps * (2 * phase + 1) / 40);
 
     // STATUS during a long core reset
     @(posedge core_clk);
@@ -1482,7 +1628,7 @@ module seimas_fdc_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     run_name = $sformatf("%s seed %0d", test_name, seed);
 
-    core_period_ps = int'(period_ns * 1000.0 + 0.5);
+    core_period_ps = int'(period_ns * 1000.0);
     core_low_ps    = core_period_ps - core_period_ps / 2;
     core_reset_ps  = 32 * core_period_ps > 8 * fab_period_ps ? 32 * core_period_ps
                                                                : 8 * fab_period_ps;
