@@ -177,11 +177,11 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish | $(RESULTS)/5_route.odb
 # ============================================================================
 
 # The ECO stage starts from the final database and writes a variant of its
-# own (eco). With setup and hold met it changes nothing and only writes the
-# variant. Its second pass runs the same script again in a new session on the
+# own (eco). With setup, hold, slew and capacitance met it changes nothing
+# and only writes the variant. Its second pass runs the same script again in a new session on the
 # first pass's result and writes the variant eco2, which is the layout that
-# make signoff signs; where the first pass met setup and hold, the second
-# changes nothing. In R16F (revision final) the first pass's fourth round
+# make signoff signs; where the first pass met them all, the second changes
+# nothing. In R16F (revision final) the first pass's fourth round
 # left one hold miss of 0.11 ps at an SRAM write-data pin, which its hold
 # repair took as mended (3.02 ps) without a buffer on the path, while the
 # same repair in a new session on that result put one there (+27.2 ps).

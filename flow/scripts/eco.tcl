@@ -49,7 +49,8 @@ eco_extract 0
 
 proc eco_slacks {} {
     return [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] \
-        [sta::worst_slack_cmd min] [sta::total_negative_slack_cmd min]]
+        [sta::worst_slack_cmd min] [sta::total_negative_slack_cmd min] \
+        [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
 }
 
 # Pins and places of every net
@@ -137,7 +138,10 @@ proc pins_without_access {} {
 # the layout as it stands, legalizes only the cells it added or resized,
 # routes again every changed net and the nets beside the changed cells, and
 # extracts the result. The stage stops when a round changes no cell or gains
-# on neither setup nor hold, and writes what each round did to eco_rounds.txt.
+# on neither timing nor slew and capacitance, and writes what each round did
+# to eco_rounds.txt. A layout with slew misses and no timing miss gets a round
+# too: in R24 detailed routing left 41 pins of 3 clock-gate enable nets over
+# the 320 ps slew limit with setup and hold met, and the stage changed nothing.
 # Small margins keep the patch small. In R11 a third round stopped in its
 # slew repair (RSZ-0074, a net whose global route reached one of its two
 # pins after the second round's detailed route), and the second round's
@@ -145,24 +149,24 @@ proc pins_without_access {} {
 # that meets RSZ-0074 is left out, which eco_rounds.txt notes, and sign-off
 # judges slew on the result. In R15F (revision final) the third round still
 # gained and left one hold miss (-0.2 ps), so rounds go on up to five while
-# a miss remains; a layout that meets setup and hold stops before the next
-# round, as R15 did after its third.
+# a miss remains; a layout that meets setup, hold, slew and capacitance
+# stops before the next round, as R15 did after its third.
 set rounds      [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 5}]
 set setup_margin 3
 set hold_margin  3
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 set ::eco_bin [ord::microns_to_dbu 5.0]
 set summary [open [file join $::env(REPORTS_DIR) eco_rounds.txt] w]
-puts $summary [format "%-6s %10s %12s %10s %12s %8s %8s  %s" round setup_ps setup_tns_ps hold_ps hold_tns_ps cells nets note]
-lassign [eco_slacks] wns tns whs ths
-puts $summary [format "%-6s %10.1f %12.1f %10.1f %12.1f %8s %8s  %s" start [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] \
-    [sta::time_sta_ui $whs] [sta::time_sta_ui $ths] - - "OpenRCX parasitics"]
+puts $summary [format "%-6s %10s %12s %10s %12s %9s %8s %8s  %s" round setup_ps setup_tns_ps hold_ps hold_tns_ps slew_cap cells nets note]
+lassign [eco_slacks] wns tns whs ths drv
+puts $summary [format "%-6s %10.1f %12.1f %10.1f %12.1f %9d %8s %8s  %s" start [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] \
+    [sta::time_sta_ui $whs] [sta::time_sta_ui $ths] $drv - - "OpenRCX parasitics"]
 flush $summary
 
 remove_fillers
 for {set round 1} {$round <= $rounds} {incr round} {
-    if {$wns >= 0 && $whs >= 0} {
-        puts $summary "stop: setup and hold met"
+    if {$wns >= 0 && $whs >= 0 && $drv == 0} {
+        puts $summary "stop: setup, hold, slew and capacitance met"
         break
     }
 
@@ -290,20 +294,22 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     # Extraction of the patched layout, and the slack that it gives
     eco_extract $round
-    lassign [eco_slacks] new_wns new_tns new_whs new_ths
-    puts $summary [format "%-6s %10.1f %12.1f %10.1f %12.1f %8d %8d  %s" $round [sta::time_sta_ui $new_wns] \
-        [sta::time_sta_ui $new_tns] [sta::time_sta_ui $new_whs] [sta::time_sta_ui $new_ths] [llength $touched] \
-        [llength $rerouted] $note]
+    lassign [eco_slacks] new_wns new_tns new_whs new_ths new_drv
+    puts $summary [format "%-6s %10.1f %12.1f %10.1f %12.1f %9d %8d %8d  %s" $round [sta::time_sta_ui $new_wns] \
+        [sta::time_sta_ui $new_tns] [sta::time_sta_ui $new_whs] [sta::time_sta_ui $new_ths] $new_drv \
+        [llength $touched] [llength $rerouted] $note]
     flush $summary
     # A round gains when the negative slack of setup and hold together
-    # shrinks; one that trades hold for setup, or the reverse, does not
-    set gained [expr {$new_tns + $new_ths > $tns + $ths + 1e-13}]
+    # shrinks, or the slew and capacitance misses fall; one that trades hold
+    # for setup, or the reverse, does not
+    set gained [expr {$new_tns + $new_ths > $tns + $ths + 1e-13 || $new_drv < $drv}]
     set wns $new_wns
     set tns $new_tns
     set whs $new_whs
     set ths $new_ths
+    set drv $new_drv
     if {!$gained} {
-        puts $summary "stop: round $round gained on neither setup nor hold"
+        puts $summary "stop: round $round gained on neither timing nor slew and capacitance"
         break
     }
 }
