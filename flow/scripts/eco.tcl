@@ -131,6 +131,113 @@ proc pins_without_access {} {
 }
 
 # ============================================================================
+# Clock balancing
+# ============================================================================
+
+# The tree stage balances core_clk on placement estimates. In R25 routing
+# left revision base's spread at 49.5 ps at SS, above the 47 ps target,
+# because three flip-flops behind a leaf and a balancing buffer (clkbal_*)
+# arrived last. A balancing buffer is taken out when every sink behind it
+# arrives later than the earliest sink plus the spread target, and stays no
+# earlier than that sink without it. Its loads move to its input net. The
+# target is the specification's 47 ps less a margin of 3 ps, as for setup
+# and hold below.
+set spread_target 44.0
+
+proc tree_sinks {} {
+    set sinks {}
+    set balancing {}
+    set stack [list [list [[ord::get_db_block] findNet core_clk] {}]]
+    while {[llength $stack]} {
+        lassign [lindex $stack end] net above
+        set stack [lrange $stack 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            set output ""
+            if {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
+                set output Y
+            } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+                set output GCLK
+            }
+            if {$output eq ""} {
+                lappend sinks [list [$inst getName]/$pin $above]
+                continue
+            }
+            set next [[$inst findITerm $output] getNet]
+            if {$next eq "NULL"} {
+                continue
+            }
+            set path $above
+            if {[string match clkbal_* [$inst getName]]} {
+                lappend path [$inst getName]
+                lappend balancing [$inst getName]
+            }
+            lappend stack [list $next $path]
+        }
+    }
+    return [list $sinks $balancing]
+}
+
+proc late_balancing {target} {
+    lassign [tree_sinks] sinks balancing
+    set arrival [dict create]
+    set behind [dict create]
+    foreach sink $sinks {
+        lassign $sink pin above
+        set time [get_property [get_pins $pin] arrival_max_rise]
+        dict set arrival $pin $time
+        foreach buffer $above {
+            dict lappend behind $buffer $time
+        }
+    }
+    set times [dict values $arrival]
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    set removable {}
+    if {$latest - $earliest > $target} {
+        foreach buffer $balancing {
+            if {![dict exists $behind $buffer]} {
+                continue
+            }
+            set delay [expr {[get_property [get_pins $buffer/Y] arrival_max_rise]
+                             - [get_property [get_pins $buffer/A] arrival_max_rise]}]
+            set first [tcl::mathfunc::min {*}[dict get $behind $buffer]]
+            if {$first > $earliest + $target && $first - $delay >= $earliest} {
+                lappend removable $buffer
+            }
+        }
+    }
+    return [list [expr {$latest - $earliest}] [lsort $removable]]
+}
+
+# The edits go through the timer's network commands, which keep its graph
+# in step; editing the database directly left the timer with stale pins.
+proc remove_balancing {names} {
+    foreach name $names {
+        set input [get_nets -of_objects [get_pins $name/A]]
+        set output [get_nets -of_objects [get_pins $name/Y]]
+        set loads {}
+        foreach pin [get_pins -of_objects $output] {
+            if {[get_full_name $pin] ne "$name/Y"} {
+                lappend loads [get_full_name $pin]
+            }
+        }
+        foreach pin $loads {
+            disconnect_pin [get_full_name $output] $pin
+            connect_pin [get_full_name $input] $pin
+        }
+        disconnect_pin [get_full_name $input] $name/A
+        delete_instance $name
+        delete_net [get_full_name $output]
+    }
+}
+
+# ============================================================================
 # Rounds
 # ============================================================================
 
@@ -159,14 +266,16 @@ set ::eco_bin [ord::microns_to_dbu 5.0]
 set summary [open [file join $::env(REPORTS_DIR) eco_rounds.txt] w]
 puts $summary [format "%-6s %10s %12s %10s %12s %9s %8s %8s  %s" round setup_ps setup_tns_ps hold_ps hold_tns_ps slew_cap cells nets note]
 lassign [eco_slacks] wns tns whs ths drv
+lassign [late_balancing $spread_target] spread late
+puts "ECO: core_clk spread [format %.1f $spread] ps, balancing buffers to take out: [llength $late] $late"
 puts $summary [format "%-6s %10.1f %12.1f %10.1f %12.1f %9d %8s %8s  %s" start [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] \
-    [sta::time_sta_ui $whs] [sta::time_sta_ui $ths] $drv - - "OpenRCX parasitics"]
+    [sta::time_sta_ui $whs] [sta::time_sta_ui $ths] $drv - - [format "OpenRCX parasitics, spread %.1f ps" $spread]]
 flush $summary
 
 remove_fillers
 for {set round 1} {$round <= $rounds} {incr round} {
-    if {$wns >= 0 && $whs >= 0 && $drv == 0} {
-        puts $summary "stop: setup, hold, slew and capacitance met"
+    if {$wns >= 0 && $whs >= 0 && $drv == 0 && [llength $late] == 0} {
+        puts $summary "stop: setup, hold, slew, capacitance and clock spread met"
         break
     }
 
@@ -187,6 +296,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # Repair
     global_route -start_incremental
     set note "OpenRCX parasitics"
+    if {[llength $late]} {
+        remove_balancing $late
+        append note ", [llength $late] balancing buffers out"
+    }
     if {[catch {repair_design_helper} message]} {
         puts "ECO: round $round slew repair stopped ($message)"
         set note "OpenRCX parasitics, slew repair stopped: [lindex [split $message \n] 0]"
@@ -295,6 +408,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # Extraction of the patched layout, and the slack that it gives
     eco_extract $round
     lassign [eco_slacks] new_wns new_tns new_whs new_ths new_drv
+    lassign [late_balancing $spread_target] new_spread late
+    append note [format ", spread %.1f ps" $new_spread]
     puts $summary [format "%-6s %10.1f %12.1f %10.1f %12.1f %9d %8d %8d  %s" $round [sta::time_sta_ui $new_wns] \
         [sta::time_sta_ui $new_tns] [sta::time_sta_ui $new_whs] [sta::time_sta_ui $new_ths] $new_drv \
         [llength $touched] [llength $rerouted] $note]
@@ -302,14 +417,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # A round gains when the negative slack of setup and hold together
     # shrinks, or the slew and capacitance misses fall; one that trades hold
     # for setup, or the reverse, does not
-    set gained [expr {$new_tns + $new_ths > $tns + $ths + 1e-13 || $new_drv < $drv}]
+    set gained [expr {$new_tns + $new_ths > $tns + $ths + 1e-13 || $new_drv < $drv || $new_spread < $spread - 0.05}]
     set wns $new_wns
     set tns $new_tns
     set whs $new_whs
     set ths $new_ths
     set drv $new_drv
+    set spread $new_spread
     if {!$gained} {
-        puts $summary "stop: round $round gained on neither timing nor slew and capacitance"
+        puts $summary "stop: round $round gained on neither timing, slew and capacitance nor clock spread"
         break
     }
 }
