@@ -22,10 +22,11 @@ supply pins VDD and VSS. Both revisions share the outline and the pin map, so
 the chip floorplan does not change when revision ``final`` replaces revision
 ``base``.
 
-Figures from a run name it. R23 is the recording run of release 1.1, which
-rebuilt both revisions from an empty build folder and signed them off
-(SIGNOFF PASS, README, section Status). R07 is an earlier routed layout of
-revision base, whose figures are given where R23 has not measured them.
+Figures from a run name it. R26 is the recording run of release 1.2, which
+signed both revisions off (SIGNOFF PASS, README, section Status) on the
+stages that R24 built from an empty build folder. R07 is an earlier routed
+layout of revision base, whose figures are given where R26 has not measured
+them.
 
 Ports and budgets
 =================
@@ -110,9 +111,9 @@ insertion delay. The Liberty models give the insertion delay of each clock as
 the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its pin
 (section `Views`_).
 
-R23's insertion delay of each clock in mode ``func`` is given below, as the
+R26's insertion delay of each clock in mode ``func`` is given below, as the
 late rising arrival at the flip-flops, clock gates and SRAM clock pins with
-sign-off's parasitics (``runs/r23_release/base/clocks.txt`` and
+sign-off's parasitics (``runs/r26_release/base/clocks.txt`` and
 ``final/clocks.txt``). The two revisions differ, so the chip balances to
 the revision that it places.
 
@@ -121,23 +122,24 @@ Insertion delays are given as earliest, mean and latest arrival, in ps.
 ========= ======= ======================= =======================
 Clock     Corner  Base                    Final
 ========= ======= ======================= =======================
-core_clk  SS      274.6, 291.8, 311.2     277.2, 292.5, 315.5
-core_clk  TT      208.4, 221.5, 235.7     211.5, 224.6, 242.0
-core_clk  FF      169.9, 181.4, 192.7     173.8, 185.6, 199.9
-fab_clk   SS      119.4, 131.2, 138.8     127.8, 136.0, 143.0
-fab_clk   TT      87.8, 97.2, 103.5       93.8, 100.7, 106.3
-fab_clk   FF      69.8, 78.0, 83.8        74.7, 81.0, 85.8
+core_clk  SS      269.3, 293.5, 310.9     267.8, 291.2, 309.8
+core_clk  TT      206.0, 223.8, 238.8     204.5, 221.1, 235.0
+core_clk  FF      169.7, 184.0, 197.6     168.3, 181.1, 192.5
+fab_clk   SS      127.1, 136.4, 143.3     122.8, 136.3, 143.0
+fab_clk   TT      94.4, 101.2, 106.6      91.2, 101.0, 106.3
+fab_clk   FF      75.6, 81.2, 86.0        73.1, 81.0, 85.8
 ========= ======= ======================= =======================
 
-In R23 the ``core_clk`` port registers stood within 17.8 ps (base) and
-17.6 ps (final) of one another at SS (sign-off's port skew, limit 47 ps).
-The spread over all ``core_clk`` sinks is 36.6 ps (base) and 38.3 ps
+In R26 the ``core_clk`` port registers stood within 13.6 ps (base) and
+17.4 ps (final) of one another (sign-off's port skew, limit 47 ps).
+The spread over all ``core_clk`` sinks is 41.5 ps (base) and 42.0 ps
 (final) at SS, inside the project's skew target of 47 ps (specification,
 section Clocks), and no pin of either tree is above the tree slew limit of
-60 ps at any corner (45.8 ps at most).
+60 ps at any corner (42.6 ps at most).
 
-Hold inside the slice is met with little to spare (R23: 3.74 ps in base
-and 3.53 ps in final, after the 8 ps of hold uncertainty). A chip that
+Hold inside the slice is met with little to spare (R26: 3.41 ps in base
+and 4.81 ps in final, after the 8 ps of hold uncertainty and with the SRAM
+checks derated by 10%). A chip that
 times the slice flat, with the slice's netlist and SPEF inside its own, can
 read hold inside the slice a few ps worse than the slice's own sign-off,
 so such a run should be checked for hold inside the slice.
@@ -177,8 +179,8 @@ Scan is full, in eight chains. Chains 0 to 6 run from ``scan_in[6:0]`` to
 ``scan_out[7]`` on ``fab_clk``. No chain crosses a clock. Every stage
 inverts, because the kit's scan flip-flop has only an inverted output, so the
 pattern generator must take the order and polarity of each chain from the
-final netlist. In R23 the chains held 6,894 flip-flops in revision base and
-7,231 in revision final (965 and 1,009 shift cycles to load the
+final netlist. In R26 the chains held 6,900 flip-flops in revision base and
+7,237 in revision final (966 and 1,009 shift cycles to load the
 chains), and the project's scan shift simulation passed on both final
 netlists.
 
@@ -210,7 +212,7 @@ Signals use M1 to M7, and M8 and M9 carry power only. The supply pins VDD and
 VSS are the M9 straps of the slice's mesh, which run the full height of the
 core. The chip's flip-chip bumps feed them from above, with bumps every 50 um
 for each rail and the VSS array offset from the VDD array by 25 um in x and
-y. In R23 revision base drew 101.4 mW and revision final 101.7 mW at TT in
+y. In R26 revision base drew 101.0 mW and revision final 101.8 mW at TT in
 the workload (estimates, from the specification's macro power).
 
 The core is not a multiple of the bump pitch, so the 32 slices see different
@@ -223,30 +225,30 @@ own alignment, which no slice sees for both rails at once (with the VSS array
 as below, the VDD array starts at 14.4 um, 48.1 um).
 
 The alignments in ``signoff/seimas_fdc_bumps.toml`` and the drop of revision
-base's signed layout (R23) are given below; revision final's drop in R23 is
-1.49% on VDD and 1.67% on VSS. Offsets are
+base's signed layout (R26) are given below; revision final's drop in R26 is
+1.48% on VDD and 1.73% on VSS. Offsets are
 from the die's lower left corner to the first bump.
 
 ====== ================ ============== =============== ====================
-Rail   Offset (um)      Bumps          Source points   Static IR drop, R23
+Rail   Offset (um)      Bumps          Source points   Static IR drop, R26
 ====== ================ ============== =============== ====================
-VDD    36.2, 23.1       6 (2 x 3)      108             1.49%
-VSS    39.4, 23.1       6 (2 x 3)      108             1.64%
+VDD    36.2, 23.1       6 (2 x 3)      108             1.48%
+VSS    39.4, 23.1       6 (2 x 3)      108             1.67%
 ====== ================ ============== =============== ====================
 
 Among the alignments with six bumps, the worst for the west macros differs
 from the worst for the east macros (Seimas-FDC review, DR-19), so ``make
 ir-alignments`` runs the sign-off's IR check again with each rail's array at
-the lowest and at the highest x offset of that range. The drops of R23
-(revision base) are given below; revision final's were 1.39% and 1.54% at
-the low end and 1.73% and 1.77% at the high end.
+the lowest and at the highest x offset of that range. The drops of R26
+(revision base) are given below; revision final's were 1.33% and 1.72% at
+the low end and 1.76% and 1.66% at the high end.
 
 ============ ================= ================= ========== ==========
 Alignment    VDD offset (um)   VSS offset (um)   VDD drop   VSS drop
 ============ ================= ================= ========== ==========
-sign-off     36.2, 23.1        39.4, 23.1        1.49%      1.64%
-low end      34.3, 23.1        34.3, 23.1        1.41%      1.63%
-high end     49.9, 23.1        49.9, 23.1        1.68%      1.69%
+sign-off     36.2, 23.1        39.4, 23.1        1.48%      1.67%
+low end      34.3, 23.1        34.3, 23.1        1.32%      1.67%
+high end     49.9, 23.1        49.9, 23.1        1.69%      1.69%
 ============ ================= ================= ========== ==========
 
 The limit is 3% on each rail. The drop rests on the specification's macro
@@ -304,22 +306,22 @@ arrival at every corner (``-reference_pin``). That register changes with
 every layout, so the SDCs go with the netlist and the SPEF of the same build.
 
 The check reads the views back and fails on any of the items below. The
-columns give the results on the signed databases of R23
-(``runs/r23_release/base/views_check.txt`` and ``final/views_check.txt``),
+columns give the results on the signed databases of R26
+(``runs/r26_release/base/views_check.txt`` and ``final/views_check.txt``),
 whose views passed every item. The check on damaged views is in
 ``runs/r07_first_signoff_52/views_check.txt``.
 
 ================ ============================================================ ======================== ========================
-Item             Test                                                         Base (R23)               Final (R23)
+Item             Test                                                         Base (R26)               Final (R26)
 ================ ============================================================ ======================== ========================
 gds              a copy of the signed GDS                                     pass                     pass
 lef_outline      outline of the abstract 134.244 um x 173.070 um              pass                     pass
 lef_pins         245 pins in the abstract, VDD and VSS among them             245                      245
 liberty          pins of each model the same as the abstract's                245 at SS, TT and FF     245 at SS, TT and FF
 corners          every clock-to-output arc slower at SS than at TT than at FF 154 arcs                 154 arcs
-netlist          links in OpenSTA with the kit's cells, ports the same as     45,581 cells, 243 ports  49,956 cells, 243 ports
+netlist          links in OpenSTA with the kit's cells, ports the same as     45,101 cells, 243 ports  50,486 cells, 243 ports
                  the model's pins but VDD and VSS
-spef             every driver with a load has parasitics, read without        46,691 nets, 2           51,066 nets, 2
+spef             every driver with a load has parasitics, read without        46,211 nets, 2           51,596 nets, 2
                  warnings                                                     drivers without          drivers without
                                                                               parasitics and no load   parasitics and no load
 sdc              read on the netlist without warnings, both clocks defined,   pass in both modes at    pass in both modes at
@@ -327,7 +329,7 @@ sdc              read on the netlist without warnings, both clocks defined,   pa
 ================ ============================================================ ======================== ========================
 
 In R07 the 478 drivers without parasitics were the tree's 477 dummy clock
-loads and the unused input ``htrans[0]``. R23 has two such drivers, where
+loads and the unused input ``htrans[0]``. R26 has two such drivers, where
 R20 had 454, since the tree builder now builds only ``fab_clk``'s small
 tree. They have not been listed one by one, and neither has a load.
 
@@ -344,9 +346,9 @@ Item                           base                               final
 Function                       convolver                          convolver and carrier-offset rotator
 Offsets 0x020 and 0x024        reserved, ERROR response           ``ROT_STEP`` and ``ROT_CTRL``
 Outline, pins, budgets         as above                           the same
-Cells (R23)                    41,997 synthesized, 45,567 placed  46,932 synthesized, 49,942 placed
-Starting utilization           52.1%                              57.9%
-Insertion delay, core_clk SS   291.8 ps mean                      292.5 ps mean
+Cells (R26)                    41,916 synthesized, 45,087 placed  47,189 synthesized, 50,472 placed
+Starting utilization           52.1%                              58.1%
+Insertion delay, core_clk SS   293.5 ps mean                      291.2 ps mean
 Views                          built from base's signed database  built from final's, none shared with base
 ============================== ================================== ===================================================
 

@@ -559,12 +559,15 @@ The RTL of revision base (``rtl/``) was frozen at commit 9c6ba84, which took
 the long paths out of the engine and the egress, and the outline below was
 computed from the netlist that it synthesizes to. A later change to the RTL of
 revision base needs a reason from a timing or sign-off report, a review
-finding or a failing test, given in its commit message. One such change
+finding or a failing test, given in its commit message. Two such changes
 followed. Run R07 missed setup by 13.4 ps on paths from the sequencer's
 twiddle select (``transfer_select``, 73 loads behind four buffer levels), so
 the select is registered one-hot in one copy for each lane and component
 (48 flip-flops for 9). The function and the pipeline depth are unchanged, and
-the starting utilization of the outline rose from 52.0% to 52.1%.
+the starting utilization of the outline rose from 52.0% to 52.1%. The second
+change, for two failing runs of the testbench (``framing`` and ``ahb``), keeps
+the tap stage's error toggle through a core reset and registers
+STATUS.CORE_RESET beside STATUS.IDLE.
 
 Floorplan
 ---------
@@ -1024,7 +1027,8 @@ SLVT cells                          4,329            4,351
 Worst setup slack in the rotator    \-               +243 ps
 =================================== ================ ================
 
-The rotator takes 4,935 cells and 656 um2, more than the 4,000 cells for
-which the east strip was widened, so revision final starts at 57.9% against
-the plan's 56%, and its east strip stands at 78% after the tree (section
-`Floorplan`_).
+The rotator takes 4,935 cells and 656 um2 in this comparison, and 5,273
+cells in R24's synthesis of both revisions, more than the 4,000 cells for
+which the east strip was widened, so revision final starts at 58.1% (R24)
+against the plan's 56%, and its east strip stood at 78% after the tree in
+R23 (section `Floorplan`_).

@@ -40,7 +40,13 @@ own figures at the end of the stage reached
 (``runs/r21_clock_structure/record.rst``), and R22 was the release run of
 R21k, stopped in detailed routing. R23 rebuilds both revisions from an empty
 build folder with the tree of R21l and is the recording run of release 1.1
-(``runs/r23_release/record.rst``, ``runs/r21_repeat/record.rst``). Timing is
+(``runs/r23_release/record.rst``, ``runs/r21_repeat/record.rst``). R24
+rebuilds both revisions from an empty build folder with the tap error and
+STATUS mends and the derate on the SRAM checks, and was stopped after revision
+base's sign-off failed on slew. R25 runs the ECO stage with slew rounds on
+R24's routed databases and was stopped after base's clock report failed on
+skew, and R26, with the ECO stage's balancing repair as well, is the
+recording run of release 1.2 (``runs/r26_release/record.rst``). Timing is
 at SS for setup and FF for hold, in ps. Area is the placed standard-cell area. R01 and R04 are
 synthesis and placement studies of the RTL, the others runs of the flow on the
 committed RTL.
@@ -103,4 +109,10 @@ R21l   final      global rt.  +7.9      0         +4.06     0          \-      \
 R22    both       route       stopped   \-        \-        \-         \-      \-
 R23    base       sign-off    +42.5     0         +3.74     0          0       7,040
 R23    final      sign-off    +14.5     0         +3.53     0          0       7,664
+R24    base       sign-off    +11.6     0         +0.26     0          0       6,981
+R24    final      ECO stage   +18.9     0         -6.7      0          \-      \-
+R25    base       sign-off    +12.0     0         +3.18     0          0       6,982
+R25    final      sign-off    +22.2     0         +5.47     0          0       7,726
+R26    base       sign-off    +11.6     0         +3.41     0          0       6,983
+R26    final      sign-off    +21.9     0         +4.81     0          0       7,725
 ====== ========== =========== ========= ========= ========= ========== ======= =============
