@@ -149,8 +149,15 @@ the core domain in reset. The three bits of a STATUS read are taken in the same
 STATUS.TAP_ERROR is set by the first beat dropped after a set closed at its
 96th beat (see the specification, section Taps), also when a core reset
 follows the drop, and is cleared by writing 1 to bit 2. A beat dropped during
-a fabric reset, or within three ``fab_clk`` cycles before or after it, may go
-unreported.
+a fabric reset or within three ``fab_clk`` cycles before or after it, while
+``fab_clk`` is stopped, or before nine ``fab_clk`` cycles have passed since
+``core_rst_n`` rose, may go unreported. Within the clock ratio of the
+Seimas-FDC integration notes, section Clocks, and with each synchronizer
+counted at three edges of its clock, the nine cycles hold up to four edges
+while the core's reset synchronizer takes three ``core_clk`` edges, three
+while the fabric side's synchronizer sees the reset end, and four until the
+fabric side stops ignoring the error toggle, less the two edges that the
+drop's own synchronizer takes at least.
 
 Twiddle writes
 --------------
