@@ -19,7 +19,7 @@ BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(r.replace(' ', '
 EXTRA      := $(shell $(PYTHON) -c "import tomllib; b = tomllib.load(open('$(BENCHES)', 'rb'))['extra_bench'][0]; print(b['top'], *b['files'])" 2>/dev/null)
 EXTRA_RUNS := $(shell $(PYTHON) -c "import tomllib; b = tomllib.load(open('$(BENCHES)', 'rb'))['extra_bench'][0]; print(' '.join(r.replace(' ', ',') for r in b['plusargs']))" 2>/dev/null)
 
-.PHONY: views views-check signoff signoff-revision signoff-base signoff-final pin-compare bumps-check ir-alignments clock-report scan-check four-state-check help test ci cases cases-check model-check bench design-check early signoff-function clean-bench final-copy
+.PHONY: views views-check signoff signoff-revision signoff-base signoff-final eco-final pin-compare bumps-check ir-alignments clock-report scan-check four-state-check help test ci cases cases-check model-check bench design-check early signoff-function clean-bench final-copy
 
 help:
 	@echo "make test            what CI runs: lock, design, bench, cases, flow to placement, early sign-off, floorplan check"
@@ -28,7 +28,8 @@ help:
 	@echo "make synth | floorplan | place    flow stages (build/flow)"
 	@echo "make signoff         both revisions side by side after base's floorplan, then pin-compare (hours)"
 	@echo "make signoff-base    revision base: full rebuild, ECO stage, sign-off and own checks"
-	@echo "make signoff-final   revision final: final-copy, then the same in build/final"
+	@echo "make signoff-final   revision final: final-copy, then the same in build/final (needs base's signed database)"
+	@echo "make eco-final       revision final: final-copy, then the flow to the ECO stage's result in build/final"
 	@echo "make pin-compare     pins of the two signed databases, one by one"
 	@echo "make ir-alignments   sign-off's IR check at both ends of the range of worst bump alignments"
 	@echo "make views           hand-off views of the signed database in build/views/REVISION (base or final), and their check"
@@ -135,16 +136,22 @@ four-state-check:
 # Both revisions and the comparison of their pins (hours). Revision final
 # takes its pins from base's floorplan, so the two revisions are built side
 # by side from then on, base at 8 threads and final at 7, each with its log
-# in build/logs. Every step runs even when one before it fails, and the
-# target fails if any did.
+# in build/logs. Revision final's frozen check reads base's signed database,
+# so both sign-offs start only when both ECO stages have ended. Every step
+# runs even when one before it fails, and the target fails if any did.
 SIGNOFF_LOGS := $(BUILD)/logs
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	$(MAKE) --no-print-directory floorplan || status=1; \
-	echo "signoff: revisions base and final running, logs $(SIGNOFF_LOGS)/signoff-base.log and signoff-final.log"; \
-	$(MAKE) --no-print-directory signoff-base > $(SIGNOFF_LOGS)/signoff-base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory signoff-final > $(SIGNOFF_LOGS)/signoff-final.log 2>&1 & final=$$!; \
+	echo "signoff: revisions base and final building, logs $(SIGNOFF_LOGS)/signoff-base.log and signoff-final.log"; \
+	$(MAKE) --no-print-directory eco > $(SIGNOFF_LOGS)/signoff-base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory eco-final > $(SIGNOFF_LOGS)/signoff-final.log 2>&1 & final=$$!; \
+	wait $$base || status=1; \
+	wait $$final || status=1; \
+	echo "signoff: revisions base and final in sign-off"; \
+	$(MAKE) --no-print-directory signoff-base >> $(SIGNOFF_LOGS)/signoff-base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-final >> $(SIGNOFF_LOGS)/signoff-final.log 2>&1 & final=$$!; \
 	wait $$base || status=1; \
 	wait $$final || status=1; \
 	for revision in base final; do \
@@ -181,9 +188,14 @@ signoff-revision: eco
 	exit $$status
 
 # Revision final in its copy, with the copy's own settings and sign-off
-# configuration
+# configuration. Its sign-off needs revision base's signed database.
+eco-final: final-copy
+	@test -f $(RESULTS)/2_floorplan.odb || { echo "eco-final: no floorplan of revision base (make floorplan)"; exit 1; }
+	$(MAKE) --no-print-directory -C $(FINAL) eco
+
 signoff-final: final-copy
 	@test -f $(RESULTS)/2_floorplan.odb || { echo "signoff-final: no floorplan of revision base (make floorplan)"; exit 1; }
+	@test -f $(SIGNED)/6_final.odb || { echo "signoff-final: no signed database of revision base (make eco)"; exit 1; }
 	$(MAKE) --no-print-directory -C $(FINAL) signoff-revision
 
 # Every pin of revision final must equal revision base's

@@ -213,10 +213,13 @@ through synthesis, floorplan and placement, runs `signoff run --early` on the
 placed database, and holds the placed design to the floorplan and scan
 targets (`checks/floorplan_check.tcl`, `checks/place_check.tcl`). `make help`
 lists the other targets. `make signoff` builds the floorplan of revision
-base, then signs off both revisions side by side (`make signoff-base` and
-`make signoff-final`, with their logs in `build/logs`), and then compares
-the pins of the two signed databases (`make pin-compare`, which writes
-`build/own-checks/pins_final.txt`). For each revision it rebuilds the design
+base, then builds both revisions side by side to the ECO stage's result
+(`make eco` and `make eco-final`), then signs off both side by side (`make
+signoff-base` and `make signoff-final`, with the logs of each revision in
+`build/logs`), and then compares the pins of the two signed databases
+(`make pin-compare`, which writes `build/own-checks/pins_final.txt`).
+Revision final's sign-off reads revision base's signed database, so it
+starts only when both ECO stages have ended. For each revision it rebuilds the design
 to GDS, runs the ECO stage on the routed database, and runs the whole
 sign-off on the ECO stage's result and the project's own checks. The ECO stage repairs slew,
 capacitance, setup and hold in rounds, and takes out balancing buffers of the
