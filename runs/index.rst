@@ -46,7 +46,10 @@ STATUS mends and the derate on the SRAM checks, and was stopped after revision
 base's sign-off failed on slew. R25 runs the ECO stage with slew rounds on
 R24's routed databases and was stopped after base's clock report failed on
 skew, and R26, with the ECO stage's balancing repair as well, is the
-recording run of release 1.2 (``runs/r26_release/record.rst``). Timing is
+recording run of release 1.2 (``runs/r26_release/record.rst``). R27 is
+``make signoff`` from an empty build folder on another machine, with
+revision final's sign-off after both ECO stages
+(``runs/r27_clean_signoff/record.rst``). Timing is
 at SS for setup and FF for hold, in ps. Area is the placed standard-cell area. R01 and R04 are
 synthesis and placement studies of the RTL, the others runs of the flow on the
 committed RTL.
@@ -115,4 +118,6 @@ R25    base       sign-off    +12.0     0         +3.18     0          0       6
 R25    final      sign-off    +22.2     0         +5.47     0          0       7,726
 R26    base       sign-off    +11.6     0         +3.41     0          0       6,983
 R26    final      sign-off    +21.9     0         +4.81     0          0       7,725
+R27    base       sign-off    +11.6     0         +3.41     0          0       6,983
+R27    final      sign-off    +21.9     0         +4.81     0          0       7,725
 ====== ========== =========== ========= ========= ========= ========== ======= =============

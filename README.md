@@ -24,7 +24,17 @@ R24, which built both revisions from an empty folder at commit c47221d,
 from synthesis through detailed route and finish. Their inputs have not
 changed since, so R26 ran the ECO stage's two passes, the whole sign-off,
 the IR check at both ends of the bump range, the own checks and the pin
-comparison. Release 1.2 changes both revisions in three ways:
+comparison.
+
+Run R27 (`runs/r27_clean_signoff/record.rst`) is the same command in a new
+clone of commit 500a79b, which changes only the order of the steps of
+`make signoff` and their description, with an empty build folder on another machine. It built both revisions
+from synthesis, signed both off (27 and 28 checks), passed every own check
+and the pin comparison, and `make signoff` exited 0 after 159 minutes.
+Every figure of the table below is also R27's, but for the check counts
+with `--release`, which R27 did not run, and the model figures.
+
+Release 1.2 changes both revisions in three ways:
 
 - A beat dropped just before a core reset now sets STATUS.TAP_ERROR, and no
   STATUS read returns IDLE with CORE_RESET (interface specification, section
@@ -126,17 +136,16 @@ specification's macro power, so they are estimates.
 
 ## Known weaknesses
 
-- Revision base's stages were built once for this release (R24), and its
-  RTL, constraints and ECO stage changed from release 1.1, so the repeat
-  build of release 1.1 (`runs/r21_repeat/record.rst`, every stage of base
-  byte-identical at a fixed thread count) was not made again. The flow keeps
-  a fixed thread count (`FLOW_CORES` in `flow/flow.mk`, 8 for revision base
+- Both revisions of this release were built twice from an empty folder,
+  on two machines: R24 to finish, with R26's ECO stage and sign-off on its
+  databases, and R27 from synthesis to sign-off. The two were compared by
+  the sign-off figures, the ECO stage's rounds, the report excerpts
+  of `runs/r26_release` and the pixels of the layout pictures, all equal. Their
+  databases were not compared byte by byte, as they were in the repeat
+  build of release 1.1 (`runs/r21_repeat/record.rst`). The flow keeps a
+  fixed thread count (`FLOW_CORES` in `flow/flow.mk`, 8 for revision base
   and 7 for revision final). Detailed routing and the ECO stage have not
   been compared at two thread counts.
-- R26 did not build from an empty folder: it reused R24's stages from
-  synthesis to finish, whose inputs' content is unchanged since c47221d
-  (the stamps of `flow/flow.mk`), and ran the ECO stage and everything
-  after it at e0d1b78.
 - The clock tree's settings were set from the tree-stage and global-route
   readings of R21 and not varied further. The tree stage balances on
   placement estimates, and routed, base's spread rose from 36.7 ps to
